@@ -1,0 +1,62 @@
+# ---------------------------------------------------------------
+# tools.mk  Tool commands and recipes of the flow
+# ---------------------------------------------------------------
+
+# Tools
+SYNTH_TOOL   := gatesyn
+LAYOUT_TOOL  := laypnr
+EQUIV_TOOL   := eqcheck
+SIM_TOOL     := poppy
+PICTURE_TOOL := openroad
+
+# Synthesis: $(call synthesize,TOP,OUT_DIR,FILE_LIST,SDC)
+define synthesize
+	mkdir -p $(2)
+	LIB_FILES="$(SYNTH_LIBS)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS) RTL_INCLUDE=rtl \
+	  $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
+	  || { tail -40 $(2)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]" $(2)/synth.log || true
+endef
+
+# Reference for equivalence: $(call equiv_reference,TOP,OUT_FILE,FILE_LIST,REMOVED_PORTS)
+define equiv_reference
+	mkdir -p $(dir $(2))
+	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) -I rtl \
+	  $(foreach port,$(4),--remove-port $(port)) --findings $(2).findings \
+	  -o $(2) $$(cat $(3)) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
+# Layout stage: $(call layout_stage,SCRIPT,LOG,ENVIRONMENT)
+layout_run = $(3) $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
+define layout_stage
+	$(call layout_run,$(1),$(2),$(3)) || { tail -40 $(2); exit 1; }
+endef
+
+# Equivalence of a netlist with the reference:
+# $(call equiv_job,WORK_DIR,REFERENCE,STAGES,NETLIST,JOB_TEMPLATE,LIBERTY)
+# The checker refuses links and inputs in its own folder, so it runs in the
+# real build folder with its inputs one folder below.
+comma := ,
+space := $(empty) $(empty)
+define equiv_job
+	rm -rf $(1) && mkdir -p $(1)/inputs
+	cp $(2) $(1)/inputs/reference.v
+	cp $(2).boxes $(1)/inputs/reference.v.boxes
+	cp -r $(3) $(1)/inputs/stages
+	cp $(4) $(1)/inputs/netlist.v
+	sed -e 's|NETLIST|netlist.v|' -e "s|LIBERTY|$(subst $(space),$(comma) ,$(strip $(6)))|" $(5) > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; tail -5 equiv.log; exit $$status
+endef
+
+# Picture of a layout from its DEF
+define layout_picture
+	QT_QPA_PLATFORM=offscreen $(3) $(PICTURE_TOOL) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
+	  || { tail -20 $(2); exit 1; }
+endef
+
+# Simulation of the bench: $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG)
+define simulate
+	$(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) $(3) > $(4) 2>&1; \
+	  status=$$?; tail -3 $(4); exit $$status
+endef
