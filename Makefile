@@ -1,0 +1,187 @@
+# ---------------------------------------------------------------
+# Makefile  Hagenia-RCE builds, layout stages and checks
+# ---------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD   := build
+THREADS := 4
+
+# ---------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# Threshold flavours, the first giving flops and clock buffers
+VT_TAGS := R L
+VT_NAME_R := RVT
+VT_NAME_L := LVT
+
+cell_libs = $(foreach vt,$(VT_TAGS), \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(VT_NAME_$(vt))_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(VT_NAME_$(vt))_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(VT_NAME_$(vt))_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(VT_NAME_$(vt))_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(VT_NAME_$(vt))_$(1)_nldm_220123.lib)
+
+PARTITION_MACROS := fakeram7_256x32 fakeregfile_128x64 fakeram7_64x256
+MACRO_LIBS       := $(foreach macro,$(PARTITION_MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS       := $(foreach macro,$(PARTITION_MACROS),$(LEF_DIR)/$(macro).lef)
+
+SLOW_LIBS  := $(call cell_libs,SS) $(MACRO_LIBS)
+FAST_LIBS  := $(call cell_libs,FF) $(MACRO_LIBS)
+SYNTH_LIBS := $(SLOW_LIBS)
+TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Flops without a scan twin, the scan flops and clock gates (placed by the flow
+# and the wrappers), latches and negative-edge flops
+DONT_USE := DFFHQx4_* DFFASRHQN* DFFL* SDF* ICG* DHL* DLL*
+
+export PLATFORM_DIR TECH_LEF
+export LEF_FILES     := $(CELL_LEFS) $(MACRO_LEFS)
+export LIB_FILES     := $(SLOW_LIBS)
+export THREADS
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------
+# A stage reruns when the content of its inputs changes, not their time.
+# $(call stamp,NAME,FILES) gives a file that changes only with the files' sums.
+stamp = $(shell mkdir -p $(BUILD)/stamps && f=$(BUILD)/stamps/$(1).sum && \
+          md5sum $(2) 2>/dev/null > $$f.new; cmp -s $$f.new $$f || mv $$f.new $$f; rm -f $$f.new; echo $$f)
+
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+.PHONY: all
+all: partition
+
+# ---------------------------------------------------------------
+# rce_partition
+# ---------------------------------------------------------------
+PARTITION     := rce_partition
+PARTITION_DIR := $(BUILD)/$(PARTITION)
+PARTITION_RTL := $(call design_files,designs/$(PARTITION).json)
+PARTITION_SDC := constraints/$(PARTITION).func.sdc
+
+FLOORPLAN_SCRIPTS := $(addprefix flow/lib/,stage_floorplan.tcl read_design.tcl floorplan_helpers.tcl pins.tcl \
+                       reports.tcl tapcells.tcl grid.tcl scan_swap.tcl)
+PLACE_SCRIPTS     := $(addprefix flow/lib/,stage_place.tcl read_design.tcl floorplan_helpers.tcl reports.tcl \
+                       scan_trace.tcl global_place.tcl scan_stitch.tcl detail_place.tcl congestion.tcl)
+CHECK_SCRIPTS     := $(addprefix flow/lib/,stage_checks.tcl read_design.tcl checks.tcl)
+
+partition_env = LEVEL=$(PARTITION) LEVEL_DIR=$(PARTITION_DIR) SDC_FILE=$(PARTITION_SDC) FLOW_SCAN_FREE=1
+
+# Synthesis
+$(PARTITION_DIR)/synth/$(PARTITION).v: $(call stamp,partition_synth,$(PARTITION_RTL) $(wildcard rtl/*.vh) \
+                                        $(PARTITION_SDC) tools/synth.tcl designs/$(PARTITION).json)
+	rm -rf $(PARTITION_DIR)/synth
+	mkdir -p $(PARTITION_DIR)/synth
+	printf '%s\n' $(PARTITION_RTL) > $(PARTITION_DIR)/synth/rtl.list
+	$(call synthesize,$(PARTITION),$(PARTITION_DIR)/synth,$(PARTITION_DIR)/synth/rtl.list,$(PARTITION_SDC))
+
+# Floorplan, taps, grid, pins and scan flops
+$(PARTITION_DIR)/1_floorplan.odb: $(PARTITION_DIR)/synth/$(PARTITION).v \
+    $(call stamp,partition_floorplan,$(FLOORPLAN_SCRIPTS) flow/$(PARTITION)/setup.tcl \
+                                     flow/$(PARTITION)/floorplan.tcl $(PARTITION_SDC))
+	$(call layout_stage,flow/lib/stage_floorplan.tcl,$(PARTITION_DIR)/1_floorplan.log,$(partition_env))
+
+# Global placement, scan stitching and detailed placement
+$(PARTITION_DIR)/2_place.odb: $(PARTITION_DIR)/1_floorplan.odb \
+    $(call stamp,partition_place,$(PLACE_SCRIPTS) flow/$(PARTITION)/setup.tcl $(PARTITION_SDC))
+	$(call layout_stage,flow/lib/stage_place.tcl,$(PARTITION_DIR)/2_place.log,$(partition_env))
+
+# Stage checks
+$(PARTITION_DIR)/reports/checks.rpt: $(PARTITION_DIR)/2_place.odb $(CHECK_SCRIPTS)
+	$(call layout_stage,flow/lib/stage_checks.tcl,$(PARTITION_DIR)/checks.log,$(partition_env) STAGE=2_place)
+	grep -E "^(PASS|FAIL)" $@
+
+# Picture of the placement
+$(PARTITION_DIR)/2_place.png: $(PARTITION_DIR)/2_place.odb flow/lib/picture.tcl
+	$(call layout_picture,flow/lib/picture.tcl,$(PARTITION_DIR)/picture.log,\
+	  LEVEL=$(PARTITION) DEF_FILE=$(PARTITION_DIR)/2_place.def PICTURE=$@)
+
+.PHONY: partition partition-synth partition-floorplan partition-place
+partition-synth: $(PARTITION_DIR)/synth/$(PARTITION).v
+partition-floorplan: $(PARTITION_DIR)/1_floorplan.odb
+partition-place: $(PARTITION_DIR)/2_place.odb $(PARTITION_DIR)/2_place.png
+partition: partition-place
+
+# Equivalence with the RTL, of the synthesized and of the placed netlist.
+# The scan outputs are taken off both sides, and the scan enable is held low.
+PARTITION_REFERENCE := $(PARTITION_DIR)/reference/$(PARTITION).v
+$(PARTITION_REFERENCE): $(PARTITION_DIR)/synth/$(PARTITION).v
+	$(call equiv_reference,$(PARTITION),$@,$(PARTITION_DIR)/synth/rtl.list,scan_out)
+
+$(PARTITION_DIR)/%.equiv.v: $(PARTITION_DIR)/%.v scripts/netlist_without_ports.py
+	python3 scripts/netlist_without_ports.py $< $(PARTITION) scan_out > $@
+
+.PHONY: partition-equiv-synth partition-equiv
+partition-equiv-synth: $(PARTITION_REFERENCE) $(PARTITION_DIR)/synth/$(PARTITION).equiv.v tools/equiv/partition.yaml
+	$(call equiv_job,$(PARTITION_DIR)/equiv_synth,$(PARTITION_REFERENCE),$(PARTITION_DIR)/synth/stages,\
+	  $(PARTITION_DIR)/synth/$(PARTITION).equiv.v,tools/equiv/partition.yaml,$(SYNTH_LIBS))
+
+partition-equiv: $(PARTITION_REFERENCE) $(PARTITION_DIR)/2_place.equiv.v tools/equiv/partition.yaml
+	$(call equiv_job,$(PARTITION_DIR)/equiv_place,$(PARTITION_REFERENCE),$(PARTITION_DIR)/synth/stages,\
+	  $(PARTITION_DIR)/2_place.equiv.v,tools/equiv/partition.yaml,$(SYNTH_LIBS))
+
+# ---------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(PARTITION_DIR)/2_place.odb scripts/check_floorplan.tcl
+	$(call layout_stage,scripts/check_floorplan.tcl,$(PARTITION_DIR)/check_floorplan.log,\
+	  $(partition_env) DB_FILE=$(PARTITION_DIR)/2_place.odb)
+	grep -E "^(PASS|FAIL)" $(PARTITION_DIR)/check_floorplan.log
+
+# The same check on a placement with a macro turned the wrong way must fail.
+check-floorplan-bad: $(PARTITION_DIR)/2_place.odb
+	$(call layout_stage,tests/cases/floorplan_bad_orientation.tcl,$(PARTITION_DIR)/bad_floorplan.log,\
+	  $(partition_env) DB_FILE=$(PARTITION_DIR)/2_place.odb BAD_DB_FILE=$(PARTITION_DIR)/bad/2_place.odb)
+	if $(call layout_run,scripts/check_floorplan.tcl,$(PARTITION_DIR)/bad/check_floorplan.log,\
+	     $(partition_env) DB_FILE=$(PARTITION_DIR)/bad/2_place.odb); then \
+	  echo "check-floorplan-bad: the turned macro was not detected"; exit 1; \
+	else grep -E "^FAIL" $(PARTITION_DIR)/bad/check_floorplan.log; echo "check-floorplan-bad: failure detected"; fi
+
+# ---------------------------------------------------------------
+# CI
+# ---------------------------------------------------------------
+.PHONY: ci-partition ci-equiv ci-early
+ci-partition: $(PARTITION_DIR)/reports/checks.rpt check-floorplan check-floorplan-bad
+
+ci-equiv: partition-equiv
+
+ci-early: $(PARTITION_DIR)/2_place.odb
+	signoff run signoff/$(PARTITION).toml --early $(PARTITION_DIR)/2_place.def -j $(THREADS) \
+	  --out $(BUILD)/signoff_early_partition
+
+# ---------------------------------------------------------------
+# Model and bench
+# ---------------------------------------------------------------
+.PHONY: model bench
+model:
+	$(MAKE) -C model model
+
+BENCH_DIR := $(BUILD)/bench
+bench:
+	mkdir -p $(BENCH_DIR)
+	python3 -c 'import json; d = json.load(open("designs/rce_top.json")); \
+	  print("\n".join(["-I " + i for i in d["inc"]] + d["files"] + d["bench"]["files"] + d["bench"]["plusargs"][:1]))' \
+	  > $(BENCH_DIR)/files.f
+	$(call simulate,$(BENCH_DIR)/files.f,rce_tb,,$(BENCH_DIR)/bench.log)
+
+# ---------------------------------------------------------------
+# rce_top
+# ---------------------------------------------------------------
+-include flow/rce_top/rce_top.mk
+
+.PHONY: clean
+clean:
+	rm -rf $(PARTITION_DIR) $(BUILD)/stamps

@@ -1,0 +1,13 @@
+# ---------------------------------------------------------------
+# detail_place.tcl  Design repair and detailed placement
+# ---------------------------------------------------------------
+
+# Slew, load and fanout, with the scan enable tree
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -case_ports
+
+# Legal sites
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement

@@ -1,0 +1,82 @@
+# ---------------------------------------------------------------
+# floorplan.tcl  rce_partition outline, macros and pins
+# ---------------------------------------------------------------
+
+# Outline from the synthesized netlist
+# The core holds the scan netlist's cells with their growth to the end of
+# routing, the taps and the macros at the target utilization, over a width
+# that keeps four partitions and their channels within the die.
+set cell_area 0.0
+set macro_area 0.0
+set scan_area 0.0
+set db [ord::get_db]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[regsub $scan_flop_pattern [$master getName] $scan_flop_twin twin_name]} {
+        set twin [$db findMaster $twin_name]
+        set scan_area [expr {$scan_area + [microns [$twin getWidth]] * [microns [$twin getHeight]] - $area}]
+    }
+}
+
+set row_height 0.27
+set tap_master [$db findMaster $tap_cell]
+set tap_area [expr {[microns [$tap_master getWidth]] * [microns [$tap_master getHeight]]}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set tap_share [expr {$tap_area * (1.0 / ($row_height * $tap_distance) + 2.0 / ($row_height * $core_width))}]
+set end_cell_area [expr {($cell_area + $scan_area) * (1.0 + $cell_growth)}]
+set core_area [expr {($end_cell_area + $macro_area) / ($target_utilization - $tap_share)}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "Outline: cells %.0f um2, scan %.0f, at the end %.0f, macros %.0f, core %.2f x %.2f um" \
+          $cell_area $scan_area $end_cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+lassign [core_box] core_left core_bottom core_right core_top
+
+# Rule masks
+# Two stacks at the core's west and east edges, each pair abutted, with the
+# pin edges turned towards the comparison array between them.
+lassign [macros_of fakeram7_64x256] mask0 mask1 mask2 mask3
+lassign [macro_size $mask0 R0] mask_width mask_height
+place_macro_at $mask1 $core_left $core_bottom MY
+place_macro_at $mask0 $core_left [expr {$core_bottom + $mask_height}] MY
+set east_column [expr {$core_right - $mask_width}]
+place_macro_at $mask3 $east_column $core_bottom R0
+place_macro_at $mask2 $east_column [expr {$core_bottom + $mask_height}] R0
+
+# Vector banks
+# One abutted row along the north edge, turned so that the pins face the array.
+set bank_x $core_left
+foreach bank [macros_of fakeregfile_128x64] {
+    lassign [macro_size $bank R90] bank_width bank_height
+    place_macro_at $bank $bank_x [expr {$core_top - $bank_height}] R90
+    set bank_x [expr {$bank_x + $bank_width}]
+}
+
+# Fragment table
+# Flat on the east masks, below the event pins that address it, with its pins
+# turned north towards them and its read data going west to the banks.
+set fragment [lindex [macros_of fakeram7_256x32] 0]
+lassign [macro_size $fragment MYR90] fragment_width fragment_height
+place_macro_at $fragment [expr {$core_right - $fragment_width}] [expr {$core_bottom + 2 * $mask_height}] MYR90
+
+# Pins
+# Events, commands, configuration, clock and test on the north edge, east of
+# the banks, and hits on the south edge, west of the east masks. Both rows lie
+# near the east edge, which faces the die centre.
+set north_ports [port_names {core_clk core_reset evt_* cmd_* cfg_* scan_en scan_in* scan_out*}]
+set south_ports [port_names {hit_*}]
+set pin_pitch 0.24
+set north_start [expr {$core_right - 1.0 - $pin_pitch * [llength $north_ports]}]
+place_pin_row $north_ports north $north_start $pin_pitch $pin_layer
+set south_start [expr {$east_column - 1.0 - 2 * $pin_pitch * [llength $south_ports]}]
+place_pin_row $south_ports south $south_start [expr {2 * $pin_pitch}] $pin_layer

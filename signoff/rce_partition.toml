@@ -1,0 +1,71 @@
+# ---------------------------------------------------------------
+# rce_partition.toml  Sign-off configuration of the partition
+# ---------------------------------------------------------------
+
+include = "signoff/rce_partition.limits.toml"
+design  = "designs/rce_partition.json"
+
+# ---------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------
+[files]
+synth = "build/rce_partition/synth/rce_partition.v"
+def   = "build/rce_partition/final.def"
+gds   = "build/rce_partition/final.gds"
+
+# ---------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/rce_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rce_partition.shift.sdc"]
+
+# ---------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------
+# Every pin is registered on both sides of the link, with the top's link
+# registers in the strips beside the partition edge, so each side gets about
+# half the period.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# ---------------------------------------------------------------
+# Memories
+# ---------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flops become scan flops after the floorplan and the chains are stitched by location after global placement; scan_out is tied low in the RTL"
