@@ -1,0 +1,27 @@
+// ---------------------------------------------------------------
+// rce_ram_vector_bank.v  Vector bank memory, 128x64 two-port
+// ---------------------------------------------------------------
+module rce_ram_vector_bank (
+    input  wire        clk,
+    input  wire        write_enable,
+    input  wire [6:0]  write_address,
+    input  wire [63:0] write_data,
+    input  wire [63:0] write_mask,
+    input  wire        read_enable,
+    input  wire [6:0]  read_address,
+    output wire [63:0] read_data
+);
+
+fakeregfile_128x64 u_macro (
+    .wclk     (clk),
+    .wen_in   (write_enable),
+    .waddr_in (write_address),
+    .wdata_in (write_data),
+    .wmask_in (write_mask),
+    .rclk     (clk),
+    .ren_in   (read_enable),
+    .raddr_in (read_address),
+    .rdata_out(read_data)
+);
+
+endmodule

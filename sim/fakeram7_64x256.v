@@ -1,0 +1,26 @@
+// ---------------------------------------------------------------
+// fakeram7_64x256.v  Single-port SRAM model, 64x256
+// ---------------------------------------------------------------
+module fakeram7_64x256 (
+    input  wire         clk,
+    input  wire         ce_in,
+    input  wire         we_in,
+    input  wire [5:0]   addr_in,
+    input  wire [255:0] wd_in,
+    output reg  [255:0] rd_out
+);
+
+reg [255:0] mem [0:63];
+
+// write the whole word, or read it
+always @(posedge clk) begin
+    if (ce_in) begin
+        if (we_in) begin
+            mem[addr_in] <= wd_in;
+        end else begin
+            rd_out <= mem[addr_in];
+        end
+    end
+end
+
+endmodule

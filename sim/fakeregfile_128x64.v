@@ -1,0 +1,33 @@
+// ---------------------------------------------------------------
+// fakeregfile_128x64.v  Two-port register file model, 128x64
+// ---------------------------------------------------------------
+module fakeregfile_128x64 (
+    input  wire        wclk,
+    input  wire        wen_in,
+    input  wire [6:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in,
+    input  wire        rclk,
+    input  wire        ren_in,
+    input  wire [6:0]  raddr_in,
+    output reg  [63:0] rdata_out
+);
+
+reg [63:0]  mem [0:127];
+
+// masked write
+always @(posedge wclk) begin
+    if (wen_in) begin
+        mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+end
+
+// A read at the edge of a write to the same row returns the old row,
+// because the write lands in the nonblocking update.
+always @(posedge rclk) begin
+    if (ren_in) begin
+        rdata_out <= mem[raddr_in];
+    end
+end
+
+endmodule
