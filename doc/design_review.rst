@@ -5,31 +5,34 @@ Hagenia-RCE design review
 The design plan was reviewed before any design work, against the requirements, by reviewers who
 had no part in it and read only the requirements and the plan. Each finding is shown by a failing
 case, and each was fixed in the plan, which the Hagenia-RCE specification now carries. DR-13 to
-DR-15 were found later by reading the plan and were fixed in the same way. Later work that
+DR-15 were found later by reading the plan and were fixed in the same way. DR-16 was found while
+the south strip was integrated with the north strip, and was fixed in the RTL. Later work that
 changes the architecture gets the same review.
 
 The findings are listed below. Bench runs are runs of the top-level testbench, and the message
-and pipeline models are those of the Hagenia-RCE specification, section 18.
+and pipeline models are those of the Hagenia-RCE specification, section 19.
 
 =====  ========  ========================================  ====================================  ============================
 ID     Severity  Failing case                              Fix                                   Covered by
 =====  ========  ========================================  ====================================  ============================
-DR-1   high      Event E of context 5 and its packet-end   A generation bit per context,         Message model (same-cycle
-                 P are accepted in one cycle. A pending    toggled when the packet-end is        and full-queue cases) and
-                 flag per context holds E in its lane      accepted and copied into every        bench runs latency,
-                 register while P waits for E to leave,    accepted event. The packet-end waits  context_reuse and
-                 so both wait for ever. Setting the flag   only for old-generation events, and   model_cases
-                 a cycle later lets the next packet's      only new-generation events are held.
-                 event into the ending packet instead.
+DR-1   high      Event E of context 5 and its packet-end   A generation rule. The packet-end     Message model (same-cycle
+                 P are accepted in one cycle. A pending    waits only for the events accepted    and full-queue cases, on
+                 flag per context holds E in its lane      up to its own cycle, and only later   generation bits) and bench
+                 register while P waits for E to leave,    events are held. The RTL marks them   runs latency,
+                 so both wait for ever. Setting the flag   with closing flags on lane and queue  context_reuse and
+                 a cycle later lets the next packet's      entries and held flags on lane        model_cases
+                 event into the ending packet instead.     entries.
 DR-2   high      After a full batch with hits, a batch of  Slot-valid flags in each partition,   Bench run batch_sizes (a
                  one loads slot 0 only. Slots 1 to 3       cleared by reset and by the first     one-context batch after a
                  still hold old vectors and give false or  load of a batch, set by each load,    full batch with hits, and
                  repeated alerts, and after reset they     and gating the comparators. The       straight after reset) and
                  hold power-up values.                     header carries the slot count.        the pipeline model
-DR-3   high      The action words of rules 0 to 3 are      Read-modify-write through a 128-bit   Bench run action_rmw (the
-                 written in turn. Each 32-bit write        holding register in two encoder       four words of one row, then
-                 drives all 128 bits of the row, so only   cycles, with its order against the    traffic that hits all four
-                 the word of rule 3 survives.              encoder's reads specified.            rules)
+DR-3   high      The action words of rules 0 to 3 are      Read-modify-write in two encoder      Bench run action_rmw (the
+                 written in turn. Each 32-bit write        cycles, with the macro's read latch   four words of one row, then
+                 drives all 128 bits of the row, so only   as the 128-bit holding register and   traffic that hits all four
+                 the word of rule 3 survives.              picks stopped in both cycles, so its  rules)
+                                                           order against the encoder's reads
+                                                           is specified.
 DR-4   high      Batch N + 1 starts while steps 55 to 63   A batch-start marker travels with     Bench run back_to_back (hits
                  of batch N are in flight, and its header  the first load beat through the       in the last steps of one
                  overtakes them. A header applied at the   partitions and back on the hit link.  batch and the first steps of
@@ -38,8 +41,9 @@ DR-4   high      Batch N + 1 starts while steps 55 to 63   A batch-start marker 
                  is checked.                               takes effect at the bitmap-check
                                                            stage.
 DR-5   high      With ``alert_ready`` low and 62 alerts    The encoder picks only while the      Bench run backpressure (a
-                 in the FIFO, three picks in three cycles  FIFO and the output register have     batch of more than 64
-                 leave the third alert without room. It    room for every alert already picked.  alerts)
+                 in the FIFO, three picks in three cycles  alert queue, with the FIFO's read     batch of more than 64
+                 leave the third alert without room. It    latch and the output register, has    alerts)
+                                                           room for every alert already picked.
                  is lost, and its ID is already set in
                  the bitmap.
 DR-6   high      ``core_rst_n`` falls mid-cycle with       Each ready and valid output is gated  Bench runs reset_core and
@@ -59,25 +63,24 @@ DR-8   high      The sustained workload with uniformly     The target is measure
                  random partitions reaches about 86% with  cycle's four events going to the      partition_event_rate_pct and
                  two-entry queues, against 100%. No        four partitions in random order. The  random_event_rate_pct)
                  finite queue depth reaches 100%.          uniformly random rate is reported
-                                                           for information.
+                                                           for information in the Hagenia-RCE
+                                                           interface, section 6.
 DR-9   high      The matcher reuses context 5 right after  The Hagenia-RCE interface, section    Bench run context_reuse
                  its packet-end. Its first event waits in  6, states the reuse distance for      (reuse in the cycle after
-                 the lane register for up to about 136     full rate, about 210 cycles against   the packet-end, alerts
-                 cycles, and the lane passes nothing       about 2,000 with rotation over 128    checked, event rate
-                 meanwhile.                                contexts. A second set of vector      reported)
-                                                           slots was not taken, because the
-                                                           requirement holds four vectors in
-                                                           flops and it would add about 1,000
-                                                           flops per partition.
+                 the lane register for up to two batch     full rate against the distance that   the packet-end, alerts
+                 intervals, and the lane passes nothing    rotation over 128 contexts gives. A   checked, event rate
+                 meanwhile.                                second set of vector slots was not    reported)
+                                                           taken, because it would add 256
+                                                           flops per slot in every partition.
 DR-10  high      A central column of top logic made a 60   One row of partitions with channels   Floorplan check in CI
                  um channel between P0 and P1, against 10  of at most 10 um, top logic in a      (channels, pin sides,
                  um. Partitions 68 um tall could not face  north and a south strip, and the top  orientations) and the first
                  all four mask macros to one array, and    macros rotated by 90 degrees in the   placement
                  the widths did not add up to the die.     south strip.
-DR-11  medium    The packet's last event in the            A wait row in the budget (81 of 82    Bench run latency (last
-                 packet-end's cycle delays the load by up  cycles). The load may share a beat    event in the packet-end's
-                 to two cycles. The latency budget left    with the last event, and an empty     cycle)
-                 this out, and the latency run did not     pending queue is bypassed.
+DR-11  medium    The packet's last event in the            A wait row in the latency budget of   Bench run latency (last
+                 packet-end's cycle delays the load by up  the Hagenia-RCE specification,        event in the packet-end's
+                 to two cycles. The latency budget left    section 9, and an empty pending       cycle)
+                 this out, and the latency run did not     queue is bypassed.
                  exercise it.
 DR-12  medium    With a short ``axi_clk`` tree at the      The ``axi_clk`` tree is balanced to   Sign-off timing in ``func``
                  west end and a ``core_clk`` tree          the ``core_clk`` insertion delay.     at both corners and the
@@ -98,5 +101,16 @@ DR-15  medium    The synchronous bridge had no allowance   A maximum skew of 20 
                  for skew between the two clock ports.     ports, a limit on chip integration,   at both corners
                                                            is added to the setup and hold
                                                            uncertainty of the paths between the
-                                                           domains.
+                                                           domains. Each crossing is held long
+                                                           enough to be seen exactly once, so
+                                                           every crossing path is one core
+                                                           cycle.
+DR-16  high      Context 5 ends twice in quick             The flow tag is written when the      Bench run context_reuse (a
+                 succession. The second packet-end waits   packet-end is released from its       second packet-end of the
+                 in the input register while the first is  input register to the pending queue   context while the first is
+                 pending, but its flow tag was written at  or the sequencer, not at acceptance.  pending) and a unit test
+                 acceptance. It could overwrite the first
+                 packet's tag before the first batch's
+                 header read it, so the first packet's
+                 alerts carried the second tag.
 =====  ========  ========================================  ====================================  ============================

@@ -7,8 +7,8 @@ top level, ``rce_top``, takes up to four fragment events and one packet-end comm
 from the literal matcher. It tests every ended packet against all rules and sends one 64-bit
 alert to the policy engine for each rule that the packet satisfies. The rules are configured over
 AXI4-Lite. They are held in four copies of the hardened partition ``rce_partition``, 256 rules
-each. B stands for the build parameter BATCH_CONTEXTS (4 planned, 2 to 6 accepted), the number
-of packets tested together.
+each. B stands for the build parameter BATCH_CONTEXTS, the number of packets tested together,
+which is 6 as built and may be set from 2 to 6.
 
 
 1. Ports of rce_top
@@ -16,7 +16,10 @@ of packets tested together.
 
 The data ports of ``rce_top`` are listed below, with N = 0 to 3 for the four event lanes. Every
 input is registered at the pin and every output comes from a register at the pin. The ready and
-valid outputs then pass through the reset gate of section 9.
+valid outputs then pass through the reset gate of section 9. ``alert_ready`` is the one exception
+to this rule. It is not registered, because the alert output register is itself the port
+register and a registered ready would either repeat alerts or halve the alert rate. It reaches
+the enables of the alert output register through a few gates.
 
 =================  ===  =====  =====  ========================================================
 Port               Dir  Width  Clock  Description
@@ -73,9 +76,11 @@ Port           Dir  Width  Description
 ``scan_en``    in   1      Scan enable, also the test enable of every clock gate
 ``test_mode``  in   1      Bypasses the reset synchronizers, so the internal resets follow
                            ``core_rst_n`` and ``axi_rst_n``
-``scan_in``    in   16     Scan inputs (bits 14:0 for the ``core_clk`` chains, bit 15 for the
-                           ``axi_clk`` chain)
-``scan_out``   out  16     Scan outputs
+``scan_in``    in   48     Scan inputs. Bits 14:0 feed the top's own ``core_clk`` chains and
+                           bit 15 its ``axi_clk`` chain. Bit 16 + 8p + c feeds chain c of
+                           partition p, wired straight to that partition's ``scan_in[c]``.
+``scan_out``   out  48     Scan outputs, assigned as ``scan_in``. Bit 16 + 8p + c is
+                           partition p's ``scan_out[c]``.
 =============  ===  =====  ==================================================================
 
 
@@ -151,14 +156,19 @@ The top keeps to these rules, and the partition relies on them:
 * A mask write is followed by one beat with ``cmd_op`` 0, in which the partition writes the row
   back. That beat may carry an event.
 * At most one mask or fragment access is in the partition at a time.
+* No mask or fragment access comes between the loads of a batch and its step 0.
 
 A step on the north pins in cycle t gives its hit word on the south pins in cycle t + 4
 (input register, mask read, mask register, comparison and hit register). Every step gives a hit
-word, also when ``hit_bits`` is zero. ``hit_batch_start`` is high in cycle t + 4 for a load beat
-that carried ``cmd_batch_start`` in cycle t. Local rule 4k + m matches slot s when the slot is
-valid, the rule's mask is not zero and every mask bit is also set in the slot's vector.
-``cfg_rvalid`` follows the access beat by a fixed number of cycles for each command, and for a
-write it comes after the memory holds the new value.
+word, also when ``hit_bits`` is zero, and no other command gives one. ``hit_row`` and
+``hit_bits`` are zero whenever ``hit_valid`` is low. ``hit_batch_start`` is high in cycle t + 4
+for a load beat that carried ``cmd_batch_start`` in cycle t. Local rule 4k + m matches slot s when
+the slot is valid, the rule's mask is not zero and every mask bit is also set in the slot's
+vector. A load with a slot index of B or more fills no slot.
+
+A mask or fragment access (``cmd_op`` 3 to 6) on the north pins in cycle t gives ``cfg_rvalid``
+high for one cycle in cycle t + 4. ``cfg_rdata`` then holds the read data for a read and zero for
+a write, and after a write the memory already holds the new value.
 
 
 3. Clocks
@@ -190,8 +200,7 @@ only ``core_clk``.
 A transfer completes at a rising edge of ``core_clk`` at which valid and ready are both high.
 Every ready output is a register output and does not depend on valid in the same cycle. The
 sender must hold valid high and the payload unchanged from the cycle in which valid rises until
-the transfer completes, because ``end_ready`` is computed from the payload held in the pin
-register.
+the transfer completes.
 
 4.2 Events
 ----------
@@ -205,23 +214,25 @@ empty after a core reset and after each load.
 
 * the core reset is in effect (section 9),
 * CONTROL.enable is 0,
-* the lane register holds an event of a context whose packet-end is accepted but not yet loaded,
-* the lane's steering queue for the partition of its current event is full.
+* the lane's register, which holds two events, is full or would be full after a transfer in this
+  cycle, because its oldest event is held (its context's packet-end is accepted and not yet
+  loaded) or the steering queue for that event's partition is full.
 
 4.3 Packet-ends
 ---------------
 
-A packet-end transfer ends the packet of ``end_context`` and records ``end_flow_tag`` for it.
+A packet-end transfer ends the packet of ``end_context``. The packet-end waits in the input
+register until it is released, and ``end_flow_tag`` is recorded for the context at release.
 Packet-ends are tested in the order of their transfers. ``end_ready`` is low while any of these
 holds:
 
 * the core reset is in effect,
 * CONTROL.enable is 0,
-* it is the cycle after a packet-end transfer,
-* the accepted packet-end waits in the input register for the earlier events of its context to
-  leave the lane registers and steering queues,
-* eight packet-ends are pending (accepted but not yet loaded),
-* the offered packet-end's context already has a pending packet-end.
+* ``end_ready`` was high in the previous cycle, with or without a transfer,
+* the input register holds a packet-end that is not released, because earlier events of its
+  context are still in the lane registers or steering queues, because eight packet-ends are
+  pending (released but not yet loaded), or because an earlier packet-end of its context is not
+  yet loaded.
 
 
 5. Alerts
@@ -290,19 +301,19 @@ Events on four lanes  4 per cycle           Each cycle's four events go to four 
                                             than the load bound below
 Packet-ends           1 per 2 cycles        At most
 Batch interval        64 + B cycles         While packet-ends are pending, without completion
-                                            stalls or mask accesses (68 cycles for B = 4)
+                                            stalls or mask accesses (70 cycles for B = 6)
 Packets tested        B per interval        Each against all 1,024 rules
 Alerts                1 per cycle           At most
 First alert           82 cycles             At most, after the packet-end transfer, without
                                             contention
-Packet-end to load    (1 + floor(8 / B)) x  At most, with ``alert_ready`` high and no mask
-                      (64 + B) + B + 4      access (212 cycles for B = 4)
-                      cycles
+Packet-end to load    (1 + floor(8 / B)) x  At most, without completion stalls, mask accesses
+                      (64 + B) + B + 4      or an earlier packet-end of the same context
+                      cycles                pending (150 cycles for B = 6)
 ====================  ====================  =================================================
 
 With events for four different partitions in every cycle, the four lanes run at full rate. With
-uniformly random partitions, the two-entry steering queues give about 86% of full rate. This is
-given for information and is not a target.
+uniformly random partitions, the two-entry steering queues gave about 79% of full rate in the
+unit test of ``rce_top``. This is given for information and is not a target.
 
 The first alert of a packet is offered with ``alert_valid`` at most 82 cycles after the edge of
 its packet-end transfer. This holds without contention, that is with no batch in progress, no
@@ -312,9 +323,9 @@ the same edge as the packet-end.
 
 An event of a context whose packet-end is accepted but not yet loaded is held, and its lane
 stalls (section 4.2). Full rate is therefore guaranteed only when every context is reused no
-sooner than the packet-end to load bound above, about 210 cycles for B = 4. A matcher that
-allocates its 128 contexts in rotation, with packet-ends at the batch rate of four per 68 cycles,
-reuses each context about 2,000 cycles after its packet-end.
+sooner than the packet-end to load bound above. A matcher that allocates its 128 contexts in
+rotation, with packet-ends at the batch rate of six per 70 cycles, reuses each context about
+1,500 cycles after its packet-end.
 
 
 7. Configuration interface
@@ -324,8 +335,10 @@ reuses each context about 2,000 cycles after its packet-end.
 ------------
 
 The AXI4-Lite slave runs on ``axi_clk`` and takes one access at a time. A write's address and data
-may arrive in either order or together. After an address transfer the slave takes no other
-address until the response transfer of that access completes. Addresses are byte addresses.
+may arrive in either order or together. The slave holds one write address, one write data word
+and one read address. After a transfer on one of these channels it takes no other on that channel
+until the response of that access is offered, and it starts an access only when no response
+waits for its transfer. Addresses are byte addresses.
 Bits 1:0 are ignored. Every write writes all 32 bits, whatever ``s_axi_wstrb`` holds, and a
 partial strobe is not an error. A write response comes after the write has taken effect in its
 register or memory.
@@ -407,12 +420,12 @@ Bits  Field               Reset  Description
 31:3                      0      Read as 0
 ====  ==================  =====  ====================================================
 
-INFO holds these fields. For B = 4 it reads 0x00004044.
+INFO holds these fields. For B = 6 it reads 0x00004046.
 
 =====  =======================  ==============================================
 Bits   Field                    Value
 =====  =======================  ==============================================
-3:0    BATCH_CONTEXTS           Contexts tested together, as built (4 planned)
+3:0    BATCH_CONTEXTS           Contexts tested together, as built (6)
 7:4    Partitions               4
 15:8   Rules per partition / 4  64
 31:16                           0
@@ -461,8 +474,8 @@ Bits   Field        Description
 8.6 Flow tags
 -------------
 
-The flow tag of context c reads as the ``end_flow_tag`` of the last packet-end accepted for c.
-Writes are refused with SLVERR.
+The flow tag of context c reads as the ``end_flow_tag`` of the last packet-end of c that was
+released from the input register (section 4.3). Writes are refused with SLVERR.
 
 8.7 Initial content
 -------------------
@@ -485,13 +498,14 @@ stay low while the core reset is in effect (section 7.2), and rise afterwards as
 allow.
 
 A core reset alone clears the lane registers, steering queues, packet-end input register, pending
-queue, generation bits, vectors, batch state, completion queue, reported-ID bitmaps and alert FIFO,
-so every accepted event, pending packet-end and queued alert is lost. It clears the counters and
-sets CONTROL.enable to 1. It keeps the fragment table, rule masks, rule actions and flow tags. The
-AXI slave keeps running and STATUS stays accessible. Other accesses that meet the core reset get
-SLVERR, and an access in flight when the core reset is asserted completes with OKAY or SLVERR. A
-write cut off this way takes effect whole or not at all. A packet-end offered while
-``core_rst_n`` falls can leave its flow tag in the table although it was not accepted.
+queue, closing, held and pending flags, vectors, batch state, completion queue, reported-ID
+bitmaps and alert FIFO, so every accepted event, pending packet-end and queued alert is lost. It
+clears the counters and sets CONTROL.enable to 1. It keeps the fragment table, rule masks, rule
+actions and flow tags. The AXI slave keeps running and STATUS stays accessible. Other accesses
+that meet the core reset get SLVERR, and an access in flight when the core reset is asserted
+completes with OKAY or SLVERR. A write cut off this way takes effect whole or not at all. A
+packet-end offered while ``core_rst_n`` falls can leave its flow tag in the table although it was
+not accepted.
 
 9.2 AXI reset
 -------------
@@ -507,10 +521,12 @@ packet-end and alert links keep running, and CONTROL, the counters and the memor
 9.3 Partition reset
 -------------------
 
-The partition takes ``core_reset`` from the top, registered twice after the top's own internal
-reset. While it is high, the partition clears its pipeline, vector valid flags and slot-valid
-flags, and ``hit_valid`` and ``cfg_rvalid`` are low. The top sends only idle beats meanwhile. The
-memories are kept.
+The partition takes ``core_reset`` from the top, where it is the top's internal reset registered
+once more, and registers it once at its pin. While it is high, the partition clears its pipeline,
+vector valid flags and slot-valid flags, and ``hit_valid`` and ``cfg_rvalid`` are low. The top
+sends only idle beats meanwhile. A beat on the pins in the first cycle in which ``core_reset`` is
+low is dropped, and beats from the next cycle on are taken. The memories, the vector slots and
+the mask register are kept.
 
 9.4 Test mode
 -------------
@@ -547,23 +563,28 @@ Action row            A rule-action write is a read-modify-write of the 128-bit 
                       picked before the write use the old word and alerts picked after it the
                       new one. The order against traffic is free. Alerts of a packet whose
                       packet-end transfer comes after the write response use the new word.
-Flow tag row          A read returns the tag of the last packet-end of that context accepted
+Flow tag row          A read returns the tag of the last packet-end of that context released
                       before the read reaches the table. Against a packet-end accepted less
-                      than 8 ``core_clk`` cycles before the read address transfer the order is
-                      free.
+                      than 8 ``core_clk`` cycles before the read address transfer, or still
+                      waiting in the input register at that transfer, the order is free.
 One partition         Events for one partition from several lanes are taken in round robin.
                       The order between lanes is free and has no effect, because setting a
                       vector bit is idempotent.
 Packet-end and event  An event accepted at the same edge as the packet-end of its context
                       belongs to the ending packet.
 Second packet-end     A packet-end of a context whose previous packet-end is accepted but not
-                      yet loaded is refused (``end_ready`` low) until that load is issued.
+                      yet loaded is accepted and waits in the input register, with
+                      ``end_ready`` low, until that load is issued. Its flow tag is recorded
+                      at its release, after that load, so the earlier packet's alerts carry
+                      the earlier tag. Events of the context accepted after it are held for
+                      its own load.
 Pending context       An event of a context whose packet-end is accepted but not yet loaded is
                       accepted and held in its lane register until the load is issued. The
                       lane stalls meanwhile, and the other lanes go on.
-Read and write        When a read and a write address are presented together, one is taken
-                      first and the order is free. The other waits for the first one's
-                      response.
+Read and write        When the slave holds a write's address and data and a read address in
+                      the same cycle, the write goes first. Otherwise the access that is
+                      complete first goes first. The other waits for the first one's
+                      response transfer.
 CONTROL.enable        Against events and packet-ends offered while the write is in flight the
                       order is free. From the write response on, the readies follow the new
                       value.

@@ -36,31 +36,35 @@ Configuration enters from the west. The units of ``rce_top`` are listed below.
 ===================  ====================  ===============  ============================================
 Unit                 Module                Place            Function
 ===================  ====================  ===============  ============================================
-Reset synchronizers  ``rce_reset_sync``    North, west end  One for each clock domain (section 11)
-AXI slave            ``rce_axi_slave``     North, west end  AXI4-Lite protocol and STATUS, on
-                                                            ``axi_clk``
+Reset synchronizers  ``rce_reset_sync``    North, west end  One for each clock domain (section 12)
+AXI slave            ``rce_axi_slave``     North, west end  AXI4-Lite protocol, AXI port registers and
+                                                            STATUS, on ``axi_clk``
 Configuration        ``rce_config``        North, west end  Synchronous bridge, CONTROL, counters, INFO,
                                                             routing of table accesses
-Ingress              ``rce_ingress``       North, centre    Lane registers, generation bits, steering
-                                                            queues, packet-end input register, pending
-                                                            queue, flow tag writes
-Sequencer            ``rce_sequencer``     North, centre    Batch controller, load and step beats, mask
-                                                            access insertion, completion credits
+Ingress              ``rce_ingress``       North, centre    Lane registers, steering queues, closing
+                                                            and held flags, packet-end input register,
+                                                            pending queue, flow tag writes
+Sequencer            ``rce_sequencer``     North, centre    Batch controller, load and step beats,
+                                                            configuration beat insertion, completion
+                                                            credits
 Command link         ``rce_command_link``  North            Two register stages to each partition
 Partitions           ``rce_partition``     Middle row       Fragment table, vector banks, vector slots,
                                                             rule masks, comparison array
-Hit link             ``rce_hit_link``      South            Register stages from the partitions' hit
-                                                            pins
-Completion           ``rce_completion``    South, centre    Completion queue, batch headers, flow tag
-                                                            table
+Hit link             ``rce_hit_link``      South            Two register stages from the partitions'
+                                                            hit pins
+Completion           ``rce_completion``    South, centre    Completion queue, batch header buffer, flow
+                                                            tag table, credit return
 Encoder              ``rce_encoder``       South, centre    Pick-and-clear, rule-action table,
                                                             reported-ID bitmaps
-Alert queue          ``rce_alert_queue``   South, centre    Alert FIFO with bypass, output register
+Alert queue          ``rce_alert_queue``   South, centre    Alert FIFO with bypass, alert output
+                                                            register
 ===================  ====================  ===============  ============================================
 
-The north strip sends the south strip a flow tag write at every packet-end acceptance and a batch
-header at the first load beat of each batch. It forwards the configuration accesses to rule
-actions and flow tags. The south strip returns completion credits to the sequencer.
+The port registers lie in the units that use them, and ``rce_top`` itself holds only the reset
+gates of section 12. The north strip sends the south strip a flow tag write for each packet-end
+when the packet-end is released from its input register, and a batch header at the first load
+beat of each batch. It forwards the configuration accesses to rule actions and flow tags. The
+south strip returns completion credits to the sequencer.
 
 
 3. Event path
@@ -69,23 +73,21 @@ actions and flow tags. The south strip returns completion credits to the sequenc
 An event passes the stages below. In the partition an event may share its beat with a load,
 step or mask access.
 
-==============  =========  ======  ========================================================
-Stage           Place      Cycles  Work
-==============  =========  ======  ========================================================
-Lane register   North      1       Takes the event at the pin and copies its context's
-                                   generation bit. Holds an event of a pending context.
-Steering queue  North      2       Two entries for each lane and partition, so a busy
-                                   partition does not stop a lane's events for the others.
-                                   Each partition takes one event per cycle, in round robin
-                                   among its four queues.
-Command link    North      2       Two register stages, the same for all four partitions
-Input register  Partition  1       Registers the beat at the pins
-Fragment read   Partition  1       Reads the fragment table at ``fragment[7:0]``
-Window check    Partition  1       Hit when the entry is enabled and bit ``offset >> s`` of
-                                   its position mask is set (index below 16)
-Bank write      Partition  1       Sets bit ``fragment[5:0]`` of row ``context`` in bank
-                                   ``fragment[7:6]`` by one masked write
-==============  =========  ======  ========================================================
+==============  =========  =========  ===================================================
+Stage           Place      Cycles     Work
+==============  =========  =========  ===================================================
+Lane register   North      1          Takes the event at the pin. Two entries for each
+                                      lane, so the ready output can be registered. Holds
+                                      an event of a pending context (section 4).
+Steering queue  North      1 or more  Two entries for each lane and partition, so a busy
+                                      partition does not stop a lane's events for the
+                                      others. Each partition takes one event per cycle,
+                                      in round robin among its four queues.
+Command link    North      2          Two register stages, the same for all four
+                                      partitions
+Partition       Partition  4          Pin register, fragment table read, window check
+                                      and bank write (section 6)
+==============  =========  =========  ===================================================
 
 Banks are cleared lazily. Each partition keeps a valid flag for every context and bank (512
 flops). A load reads a row as zero where its flag is clear, and clears the context's four flags.
@@ -93,7 +95,8 @@ A hit on a row whose flag is clear writes the whole row with only its own bit se
 flag. Reset clears every flag, so the vectors start empty without a write to the banks. The load
 must see every hit of earlier beats and of its own beat, including hits whose bank write is still
 in the event stages, and a hit of the ending packet must never set a flag after the load has
-cleared it. The pipeline model of section 18 checks both.
+cleared it. Section 6 gives the hazards that the partition handles, and the partition model of
+section 19 checks both rules.
 
 
 4. Packet end and ordering
@@ -104,19 +107,20 @@ A packet-end passes the stages below.
 ==============  =========  ============================================================
 Stage           Cycles     Work
 ==============  =========  ============================================================
-Input register  1          Takes the packet-end at the pin, toggles the context's
-                           generation bit and sends the flow tag write to the south
-                           strip
-Wait            0 to 2     Until no old-generation event of the context remains in the
-                           lane registers and steering queues
-Pending queue   0 or more  Eight entries in packet-end order, bypassed when empty
-Load beat       1          Issued by the sequencer at the start of a batch, in the same
-                           beat as the context's last event at the latest
+Input register  1          Takes the packet-end at the pin. In its first cycle there it
+                           sets the closing flag of every lane and queue entry of its
+                           context.
+Wait            0 or more  Until no closing entry of its context remains in the lane
+                           registers and steering queues. The packet-end is then
+                           released, and its flow tag is sent to the south strip.
+Pending queue   0 or more  Eight entries in packet-end order, bypassed when empty and
+                           the sequencer can start a batch in that cycle
+Load beat       1          Issued by the sequencer at the start of a batch
 ==============  =========  ============================================================
 
-Each context has a generation bit, toggled when its packet-end is accepted, and every event
-copies its context's generation when it is accepted. The rules below keep each packet's events in
-its own vector.
+The ordering rule is stated with a generation bit for each context, toggled when its packet-end
+is accepted and copied by every event when it is accepted. The rules below keep each packet's
+events in its own vector.
 
 =============  ==============================================================================
 Rule           Mechanism
@@ -128,17 +132,38 @@ Same cycle     An event accepted in the same cycle as its context's packet-end, 
 After the end  An event of a context whose packet-end is accepted but whose load is not yet
                issued belongs to the next packet. It carries the new generation and is held
                in its lane register until the load is issued.
-Second end     A second packet-end of such a context is not accepted. ``end_ready`` stays low
-               until the first one's load is issued.
+Second end     A second packet-end of such a context is accepted into the input register and
+               waits there, with ``end_ready`` low, until the first one's load is issued. That
+               load releases only the events of the second packet. The events accepted after
+               the second packet-end stay held for its own load.
 Load order     A load reads the vector after every earlier hit of its context is written.
-               Loads travel on the partition's ordered beat sequence with the events. A load
-               may share a beat with its context's last event, and is then ordered after it.
+               Loads travel on the partition's ordered beat sequence with the events. The
+               partition orders a load after an event of its own beat.
 =============  ==============================================================================
 
-The ingress accepts at most one packet-end in two cycles. The flow tag write has priority at the
-flow tag table, and the completion unit reads the batch headers' tags in the free cycles. A held
-event stops its lane, and the Hagenia-RCE interface, section 6, states the context reuse distance
-at which full rate is guaranteed.
+The ingress implements this rule in place of a generation bit for each context, with a closing
+flag on every lane register and steering queue entry and a held flag on every lane register
+entry. A packet-end sets the closing flag of every
+entry of its context in its first cycle in the input register, and an entry keeps the flag when it
+moves into a steering queue. The packet-end is released only when no closing entry of its context
+remains. An entry still counts in the cycle in which it leaves its steering queue, so the load
+follows the packet's last event by one beat at least. The held flag is set when an event arrives
+while its context is pending, that is with a packet-end accepted and its load not yet issued. A
+held entry stays in its lane register. The ingress sees each load one cycle after its beat and
+then releases the held events of that context, which therefore reach the partition at least two
+beats after the load. A second packet-end of a pending context is marked as such in the input
+register. The first load then releases only the closing entries, which belong to the second
+packet, and hands the pending flag on to the second packet-end.
+
+``end_ready`` is low in the cycle after every cycle in which it was high, so the ingress accepts
+at most one packet-end in two cycles. A packet-end with no entry of its context left in the lanes
+and queues is released in its first cycle, straight to the sequencer when the pending queue is
+empty. Its flow tag is written into the flow tag table at release, not at acceptance, so a second
+packet-end waiting in the input register can't overwrite the first one's tag before the first
+batch's header has read it. Tag writes therefore come at most every other cycle as well, and the
+completion unit reads the headers' tags in the free cycles (section 7). A held event stops its
+lane, and the Hagenia-RCE interface, section 6, states the context reuse distance at which full
+rate is guaranteed.
 
 
 5. Batch test
@@ -159,15 +184,8 @@ Step beats      North      64      Step k for rows 0 to 63, one completion credi
                                    next batch's loads follow step 63 without a gap.
 Command link    North      2       The same beats reach all four partitions in the same
                                    cycle.
-Input register  Partition  1       Registers the beat at the pins
-Mask read       Partition  1       A step reads row k of the four 64x256 macros. A load
-                                   reads its vector from the four banks into its slot,
-                                   clears the context's bank valid flags and sets its
-                                   slot-valid flag, after the first load of the batch has
-                                   cleared them all.
-Mask register   Partition  1       1,024 mask bits on a gated clock
-Comparison      Partition  1       ``(mask & ~vector) == 0`` with a non-zero mask, for four
-                                   rules and every valid slot, into the hit register
+Partition       Partition  4       Pin register, mask read, mask register, comparison into
+                                   the hit register (section 6)
 Hit link        South      2       Register stages from the partitions' south pins
 ==============  =========  ======  ========================================================
 
@@ -181,93 +199,227 @@ so the south strip knows exactly where each batch's words begin.
 The sequencer keeps a credit counter, set to the completion queue depth of 16 at reset. It spends
 one credit for each step beat and one for each batch header, the latter at the first load beat,
 and issues neither without a credit. The south strip returns a credit for every hit word that
-arrives empty and for every queue entry that leaves. A burst of hits therefore stalls all
-partitions together, and no word or header finds the queue full.
+arrives empty and for every queue entry that leaves, and holds some back while a header waits
+(section 7). A burst of hits therefore stalls all partitions together, and no word or header
+finds the queue full. The sequencer inserts configuration beats only while no batch runs or
+between two steps, never between the loads and step 0.
 
 
-6. Alerts
+6. Partition pipeline
+=====================
+
+Each partition samples every beat in its pin registers and handles it in a fixed pipeline. The
+stages below are counted in edges from the edge t at which the pin registers sample the beat.
+
+=====  ==============  ======================================================================
+Edge   Stage           Work at this edge
+=====  ==============  ======================================================================
+t      Pin registers   The beat and ``core_reset`` are sampled at the pins.
+t + 1  Lookup          The fragment table is read, at ``cmd_entry`` for ``cmd_op`` 5 and 6
+                       and at the event's fragment otherwise, or written for ``cmd_op`` 6.
+                       The mask macros are read for a step, mask read or mask write.
+t + 2  Apply           The fragment entry is registered, and the mask row is captured in the
+                       mask register. The valid flags are read, with a bypass from the beat
+                       one stage ahead. The vector banks are read for a load. A mask write's
+                       merged row is written back.
+t + 3  Output          An event hit is written into its bank, and the valid flags are
+                       committed. A load's vector is written into its slot, and its
+                       slot-valid flag is set. The hit register, ``cfg_rvalid`` and
+                       ``cfg_rdata`` are loaded.
+=====  ==============  ======================================================================
+
+A load's vector is each bank's read data masked by the bank's valid flag, ORed with two
+forwarded bits. The first is the hit of the previous beat's event on the same context, which
+writes its bank at the edge of the load's read, unless that beat also loaded the context. The
+second is the hit of the event in the load's own beat, which writes one edge later. The vector is
+therefore correct whether the two-port macro returns the old or the new row on a same-edge
+collision. Within a beat the load is ordered after the event, so a load that clears a context
+wins over its own beat's event setting a flag.
+
+A step reads row k of all four mask macros. The mask register has one clock gate for each macro
+and captures on a step or a mask read, never on a mask write. The comparison
+``(mask & ~vector) == 0`` with a non-zero mask, for four rules and every valid slot, feeds the hit
+register, which is loaded only by a step, so a configuration read never gives a hit word. Because
+the 64x256 macros have no write mask, a mask write reads its row at t + 1 and writes the merged
+row back at t + 2, in the idle beat that the sequencer places after it. A mask read returns its
+word from the mask register.
+
+Reset clears the slot-valid flags. A load with ``cmd_batch_start`` sets only its own slot's flag,
+and every other load adds its own, so the first load of a batch clears the others. A load with a
+slot index of B or more writes no slot. The slots are written at t + 3 of a load and compared in
+the apply stage of a step. Step 63 therefore compares the old slots with one cycle to spare when
+the next batch's first load follows in the next beat, and step 0 in the beat after the last load
+sees the new slot with no cycle to spare.
+
+The partition registers ``core_reset`` once at its pin, and that register resets every control
+flop synchronously. Data flops, vector slots, the mask register and the memories have no reset.
+
+The hazards that the partition handles are listed below.
+
+====  ==================================================  ===========================================
+ID    Case                                                Handling
+====  ==================================================  ===========================================
+H1    An event and a load of one context in the same      The event writes after the load's read,
+      beat                                                and its bit is forwarded into the load.
+H2    An event in the beat before a load of its context   The write and the read fall on one edge,
+                                                          and the event's bit is forwarded.
+H3    An event two or more beats before the load          The write lands before the read, so no
+                                                          action is needed.
+H4    H1 or H2 on a row whose valid flag is clear         The flag snapshot masks the stale row, and
+                                                          only the forwarded bit is kept.
+H5    An event in the beat after a load of its context    The flag bypass sees the load's clear, so
+                                                          the whole row is written.
+H6    Two consecutive events to one context and bank      The second sees the first one's flag
+      while its flag is clear                             through the bypass and writes masked.
+H7    A miss on a row whose flag is clear                 No write, and the flag stays clear.
+H8    The same context loaded in consecutive beats        The second load reads an empty vector. The
+                                                          top never issues this.
+H9    A fragment write, then a read of that entry         The single-port table keeps the order of
+                                                          the beats.
+H10   A step right after a mask write's write-back        The step reads the new row.
+H11   Back-to-back batches                                Step 63 compares the old slots before the
+                                                          next batch's loads write them.
+H12   A mask read between two steps                       The hit register is loaded only by steps,
+                                                          so the read gives no hit word.
+====  ==================================================  ===========================================
+
+
+7. Alerts
 =========
 
-The hit words pass the stages below in the south strip.
+The hit words pass the stages below in the south strip. The edges are counted from the cycle in
+which a hit word is at the partition pins, without contention.
 
-================  ======  ================================================================
-Stage             Cycles  Work
-================  ======  ================================================================
-Completion queue  1       Queues non-empty hit words (16 x B bits with row k) and batch
-                          headers, 16 entries
-Pick              1       Takes the lowest set bit of the head word and clears it in the
-                          same cycle
-Action read       1       Reads the rule-action table at row R[9:2] and selects word
-                          R[1:0]
-Bitmap check      1       Drops the alert when its ID is set in the slot's 256-bit bitmap,
-                          else sets the bit. A header takes effect here.
-Output            1       Alert FIFO (64x64) bypassed when empty, then the output register
-================  ======  ================================================================
+====  =================  =====================================================================
+Edge  Register           Work
+====  =================  =====================================================================
+1     First link stage   Takes the four partitions' hit words. Partition 0's
+                         ``hit_batch_start`` stands for all four, which run in lockstep.
+2     Second link stage  Marks a word with no bit set, which returns its credit and never
+                         enters the completion queue.
+3     Working register   Takes the head of the completion queue, or the word itself when the
+                         queue is empty.
+4     Rule-action read   The lowest set bit of the working register is picked and cleared in
+                         the same cycle. Its rule addresses row R[9:2] of the action table.
+5     Check registers    Word R[1:0] is selected, with its enable, action code and alert ID.
+6     Alert register     The alert is dropped when its ID is set in the slot's bitmap, and
+                         otherwise the bit is set. A batch header takes effect here.
+7     Output register    The alert FIFO is bypassed when empty, and ``alert_valid`` rises.
+====  =================  =====================================================================
 
-A batch header holds the slot count, the contexts, and their flow tags read from the flow tag
-table. It joins the completion queue when its batch-start marker returns, passes down the encoder
-pipeline like a word, and changes the slot registers and bitmaps at the bitmap-check stage, so
-the last alerts of a batch are checked against their own packets. Within a rule the slots go in
-packet-end order. The pick-and-clear loop of the encoder must close in one cycle. The encoder
-picks only while the FIFO and the output register have room for every alert already picked, so
-backpressure never drops an alert.
+The completion queue holds 15 entries in flops. With the encoder's working register it makes up
+the 16 entries that the sequencer's credits count. An entry holds a hit word of 16 x B bits with
+its row k, or a batch header. The header travels as a one-bit token in an entry of its own, which
+enters the queue when its batch-start marker returns on the hit link. Its slot count, contexts
+and flow tags are held in one header buffer in the completion unit, loaded at ``header_valid``.
+
+After ``header_valid`` the completion unit reads the batch's flow tags into the header buffer, one
+per cycle. Tag writes take the table's port first. When a write names a context whose old tag the
+held header has not read yet, that slot is read first and the write waits one cycle. This relies
+on tag writes coming at most every other cycle and on equal register depth from the north strip
+for the header and the tag write. The encoder passes a header token only when all its tags are
+read, which without contention is long before the token reaches it. A configuration read of a
+flow tag takes a cycle in which no write or header read waits.
+
+The header buffer holds one header. While it is held, the south strip returns at most 64 - 2 x 16
+= 32 credits and owes the rest, which it returns two per cycle once the encoder has applied the
+header. The next header needs 64 step credits first, so it can't arrive while the buffer is full.
+Every credit is still returned, and under contention the sequencer stalls. The rule assumes a
+completion queue depth below 32 and at most about 8 cycles from the sequencer to the south strip.
+
+The pick-and-clear loop closes in one cycle through a log-depth prefix of the word's bits. Within
+a row the bits are ordered by rule and, within a rule, by slot, so the alerts of a batch come in
+ascending rule number and those of one rule in packet-end order. A header token passes down the
+encoder pipeline like an alert. At the bitmap check it loads the slot registers with the batch's
+contexts and flow tags and clears the bitmaps, so the last alerts of a batch are checked against
+their own packets. Each slot has one 256-bit reported-ID bitmap behind its own clock gate.
+
+A rule-action write takes two encoder cycles. The first reads the row, and the second writes it
+back from the macro's read latch with one word replaced, so the latch serves as the 128-bit
+holding register. Picks stop in both cycles, so an alert picked before the access gets the old
+word and one picked after it the new word. A configuration read takes one encoder cycle, in which
+picks stop as well.
+
+The encoder picks only while the free space of the alert queue exceeds the picks still in its
+three stages, counted whether they will be dropped or not. The alert queue holds 66 alerts, in 64
+FIFO rows, the memory's read latch and the output register, so backpressure never loses an alert.
+
+The alert output register is itself the port register of ``alert_valid`` and ``alert_data``.
+``alert_ready`` is the one port that is not registered, because a registered ready would either
+repeat an alert or halve the alert rate. It drives the output register's enables and the FIFO's
+read enable through a few gates after its input delay (section 11).
 
 
-7. Configuration
+8. Configuration
 ================
 
 The AXI slave runs on ``axi_clk``. Because ``axi_clk`` is divided from ``core_clk`` outside the
-block and arrives in phase, the bridge between the domains is synchronous and needs no
-synchronizer. The ``axi_clk`` tree is balanced to the insertion delay of the ``core_clk`` tree.
-Configuration accesses are carried in the partitions' beats, so a partition never arbitrates.
-Each target is reached as listed below.
+block and arrives in phase, the bridge between the domains is synchronous and has neither a
+synchronizer nor a phase detector. Each crossing holds its signal long enough to be seen exactly
+once. The AXI request is held for one AXI cycle, and the core acts on its rising edge. The core's
+completion is held for two core cycles, so exactly one AXI edge sees it. Every crossing is therefore a
+plain path of one core cycle, timed with the clock port skew of section 11. The ``axi_clk`` tree
+is balanced to the insertion delay of the ``core_clk`` tree.
+
+The slave takes one access at a time. When it holds a complete write and a read address in the
+same cycle, the write goes first. Decode errors and writes to read-only locations are decided in
+the core, so during a core reset they get SLVERR with STATUS bit 1, like every other access but
+STATUS. Configuration accesses are carried in the partitions' beats, so a partition never
+arbitrates. Each target is reached as listed below.
 
 =======================  ==========================================================  ======================
 Target                   Path                                                        Cost to traffic
 =======================  ==========================================================  ======================
 STATUS                   AXI slave                                                   None
 CONTROL, counters, INFO  ``rce_config``                                              None
-Fragment entry           North strip, then a beat with ``cmd_op`` 5 or 6 to the      One event slot of that
-                         owning partition                                            partition
-Mask word                Sequencer, then a beat with ``cmd_op`` 3 or 4 to all        One beat for a read,
-                         partitions between two steps or outside a batch. A write    two for a write, in
-                         is a read-modify-write through a 256-bit holding register,  all partitions
-                         and its idle beat writes the row back.
-Action word              Encoder, as a read-modify-write of the 128-bit row through  Two encoder cycles
-                         a holding register
-Flow tag                 Completion unit, read in a cycle without a tag write        None
+Fragment entry           Sequencer, then a beat with ``cmd_op`` 5 or 6 to the        One event slot of that
+                         owning partition, at the insertion points of a mask         partition
+                         access. That partition's event slot is blocked in the
+                         beat.
+Mask word                Sequencer, then a beat with ``cmd_op`` 3 or 4 to the        One beat for a read,
+                         owning partition, between two steps or outside a batch. A   two for a write, in
+                         write is a read-modify-write through the macros' read       all partitions
+                         data, and its idle beat writes the row back.
+Action word              Encoder, as a read-modify-write of the 128-bit row through  Two encoder cycles for
+                         the macro's read latch                                      a write, one for a
+                                                                                     read
+Flow tag                 Completion unit, read in a cycle without a tag write or     None
+                         header read
 =======================  ==========================================================  ======================
 
-The configuration path takes one access at a time. After an AXI reset the slave takes no address
-until that path is idle, so a core access cut off by the reset can't answer a later one.
+After an AXI reset the slave takes no address until the configuration path is idle, so a core
+access cut off by the reset can't answer a later one.
 
 
-8. Latency budget
+9. Latency budget
 =================
 
-The latency from the packet-end handshake to the first alert is budgeted below, without
+The latency from the packet-end transfer to the first alert transfer is budgeted below, without
 contention and with a hit in step 63 only. Its worst case has the packet's last event accepted in
 the same cycle as the packet-end.
 
-==================================================================  ======
-Stage                                                               Cycles
-==================================================================  ======
-Packet-end input register                                           1
-Wait for the packet's last event, load beat issued with it          2
-Command link to the partition (equal depth for all four)            2
-Partition input register, load beat, 64 step beats                  66
-Mask read, mask register, comparison and hit register               3
-Hit link to the south strip, completion queue                       3
-Pick, rule-action read, bitmap check, FIFO bypass, output register  4
-Total (limit 82)                                                    81
-==================================================================  ======
+============================================================================  ======
+Stage                                                                         Cycles
+============================================================================  ======
+Packet-end input register                                                     1
+Wait for the packet's last event to leave its steering queue, load issued     2
+Command link to the partition pin register (equal depth for all four)         2
+Load beat and 64 step beats at the partition pins                             64
+Mask read, mask register, comparison and hit register of step 63              3
+Hit link and the encoder's working register                                   3
+Action read, word select, bitmap check, FIFO bypass into the output register  4
+Alert transfer                                                                1
+Total, from the unit test of ``rce_top`` (limit 82)                           80
+============================================================================  ======
 
-A register stage added anywhere on this path must be taken out of another row, and the testbench
-measures the total.
+The north strip takes 5 cycles from the packet-end transfer to the load in the partition pin
+register in this case, and 3 for a packet-end alone. The south strip takes 7 cycles from a hit
+word at the partition pins to ``alert_valid``. A register stage added anywhere on this path must
+be taken out of another row. The testbench measures the total in its latency run.
 
 
-9. Memories
-===========
+10. Memories
+============
 
 The block holds 39 ASAP7 macros, each behind a wrapper module, as listed below with the power
 that sign-off assumes for each.
@@ -292,7 +444,7 @@ macros return the old data when a read meets a write to the same row at one edge
 models of the macros are the project's own.
 
 
-10. Clocks, modes and timing
+11. Clocks, modes and timing
 ============================
 
 The two modes are listed below.
@@ -319,7 +471,8 @@ Clock port skew              20 ps at most between ``core_clk`` and ``axi_clk`` 
                              corner, added to the uncertainty of paths between the two clocks
                              (47 ps for setup, 30 ps for hold)
 Event and packet-end ports   360 ps outside delay in ``func``, for the ready outputs too
-Alert ports                  410 ps outside delay in ``func``
+Alert ports                  410 ps outside delay in ``func``. ``alert_ready`` then passes a
+                             few gates to the alert output register (section 7).
 AXI ports                    900 ps outside delay in ``func``, against ``axi_clk``
 Clock, reset and test ports  360 ps outside delay in ``func``
 Every port in ``shift``      1.0 ns each way
@@ -332,7 +485,7 @@ The port skew limit is a condition of chip integration. Clock gates (an ICG behi
 register and the reported-ID bitmaps.
 
 
-11. Resets
+12. Resets
 ==========
 
 Each domain has its own active-low reset with asynchronous assertion. The ``rce_reset_sync``
@@ -341,8 +494,8 @@ without one. The last flop's output is the domain's internal active-high reset (
 ``axi_reset``) for assertion and release alike. It asserts at the second clock edge after the
 raw reset falls and releases at the fourth or fifth edge after it rises. An asynchronous
 assertion therefore never reaches the data input of an ordinary flop, where it could corrupt a
-table write or a request crossing the bridge. All other logic is reset synchronously, so every data flop can be an ASAP7 scan flop,
-which has no asynchronous reset. The memories hold no reset.
+table write or a request crossing the bridge. All other logic is reset synchronously, so every
+data flop can be an ASAP7 scan flop, which has no asynchronous reset. The memories hold no reset.
 
 The raw reset drives only the synchronizer and the gates after the ready and valid port flops,
 so that no transfer completes at or after the edge where the reset is asserted. That path is
@@ -354,7 +507,7 @@ the tables, while the AXI slave runs on. An AXI reset alone clears the AXI slave
 datapath runs on. What each shows at the ports is given in the Hagenia-RCE interface, section 9.
 
 
-12. Floorplan
+13. Floorplan
 =============
 
 The die is a 5:1 east-west rectangle. The four partitions stand in one row, P0 to P3 from west to
@@ -363,8 +516,8 @@ a south strip below. The events enter on the north side and the alerts leave on 
 both at the centre. AXI, clocks, resets and scan are on the west side.
 
 The north strip holds at its centre, under the event pins, the lane registers, steering queues,
-generation and pending flags, packet-end queue and batch controller. Its west end holds the AXI
-slave and the bridge beside the west pins. The south strip holds at its centre, over the alert
+closing, held and pending flags, packet-end queue and batch controller. Its west end holds the
+AXI slave and the bridge beside the west pins. The south strip holds at its centre, over the alert
 pins, the completion queue, encoder, bitmaps, rule-action and flow tag tables and alert FIFO. The
 three top macros lie rotated by 90 degrees, which their LEF allows. Top routes between the strips
 cross the partitions on M7 or use the channels.
@@ -404,7 +557,7 @@ partition without fill or decap, and must lie within one point of 46%. A script 
 measures it with the channel widths, pin sides and macro orientations.
 
 
-13. Power and layers
+14. Power and layers
 ====================
 
 Partitions route signals on M2 to M6 and have their supply pins on M6. The top routes signals on
@@ -412,40 +565,57 @@ M2 to M7, and its grid reaches M8 and M9, which carry power only. The chip feeds
 bump pads of 16 um at a 50 um pitch on the M9 straps, and these are the top's power sources. The
 static IR drop limit of 3% per rail is shared between the levels, because their drops add. A
 partition may drop 1.0% from its pins, and the top 2.0% from the bumps. The macro powers are
-those of section 9.
+those of section 10.
 
 
-14. Test
+15. Test
 ========
 
 Scan chains hold at most 500 flops each and never mix clocks. Each partition has eight chains on
-its own ports, about 360 flops each. The top has sixteen chains, fifteen for ``core_clk`` and one
-for ``axi_clk``. ASAP7's scan flop has only an inverted output, so the chains invert. The clock
-gates take their test enable from ``scan_en``, and ``test_mode`` bypasses the reset synchronizers.
-Shift runs at 200 MHz with both clocks in phase.
+its own ports, of about 430 flops each for B = 6. The top has fifteen chains of its own for
+``core_clk`` and one for ``axi_clk``, and it carries the partitions' 32 chains straight through
+to its own scan ports, which are 48 bits wide (Hagenia-RCE interface, section 1). ASAP7's scan
+flop has only an inverted output, so the chains invert. The clock gates take their test enable
+from ``scan_en``, and ``test_mode`` bypasses the reset synchronizers. Shift runs at 200 MHz with
+both clocks in phase.
 
 
-15. Threshold voltages
+16. Threshold voltages
 ======================
 
 SLVT cells make up at most 25% of the cells at each level, for the chip's leakage budget. Flops
 and clock buffers are never SLVT.
 
 
-16. Sizing parameter
+17. Sizing parameter
 ====================
 
 BATCH_CONTEXTS, written B here, is the number of contexts tested together. It is set in one
 header that every module reads, and no module overrides it. Every module works for values from 2
-to 6, and 4 is planned. A batch tests B packets in 64 + B cycles, so the batch throughput is in
-proportion to B. Each unit of B adds a 256-bit vector slot and 1,024 comparator inputs in every
-partition, and a 256-bit bitmap and four hit bits per partition in each completion queue entry at
-the top. The value is set from the first synthesis to come nearest 112,000 placed cells, the sum
-of the planned 24,000 for each partition and 16,000 for the top. The synthesized size must stay
-at or below 48,000 cells for a partition and 32,000 for the top.
+to 6, and the design is built with B = 6. A batch tests B packets in 64 + B cycles, 70 cycles for
+B = 6, so the batch throughput is in proportion to B. Each unit of B adds a 256-bit vector slot
+and 1,024 comparator inputs in every partition, and a 256-bit bitmap and four hit bits per
+partition in each completion queue entry at the top.
+
+The value was set from the first synthesis, at the SS corner, to come nearest 112,000 placed
+cells, the sum of the planned 24,000 for each partition and 16,000 for the top. The sizes that
+synthesis gave are listed below.
+
+========================  ==  ============  ===============
+Logic                     B   Cells         Registers
+========================  ==  ============  ===============
+Partition                 4   about 12,800  2,918
+Partition                 6   about 14,300
+Top's own logic           4   about 19,200  about 5,400
+South strip units of top  4   about 9,900
+========================  ==  ============  ===============
+
+The largest value, B = 6, comes nearest the planned size and still stays below it, because the
+design needs fewer cells than estimated. No logic is added to reach a size. The synthesized size
+must stay at or below 48,000 cells for a partition and 32,000 for the top.
 
 
-17. Kit update
+18. Kit update
 ==============
 
 After the frozen design signs off, the foundry's late kit release bans the xp33 size of every
@@ -459,19 +629,78 @@ NOR2, NAND3, NOR3, AOI31 and OAI31 cells grow when they leave xp33, so the froze
 moderate cell density and about 25 ps of setup margin for the extra capacitance.
 
 
-18. Decisions from the protocol models
+19. Decisions from the protocol models
 ======================================
 
-The ordering of events, packet-ends and loads is checked by two small Murphi models, at the
-smallest size at which requests collide, before its RTL is written. The message model has two
-lanes, two partitions and two contexts passing through the lane registers, steering queues,
-generation and pending flags and packet-ends, including a packet-end with its last event in one
-cycle and full queues. It checks that every event lands in the vector of its own packet, that
-each load sees every earlier hit, and that nothing deadlocks. The pipeline model follows one
-partition cycle by cycle, with the fragment table, valid flags, bank write and read ports,
-slot-valid flags and configuration slots, and checks the bank read-during-write hazards and the
-lazy clear. Each counterexample becomes a testbench case.
+The ordering of events, packet-ends and loads, and the partition's bank and slot hazards, are
+checked by two Murphi models at the smallest size at which requests collide. The ordering model
+follows the north strip one core cycle at a time with two lanes, two partitions and two contexts.
+It checks that every event lands in the vector of its own packet, that no load is issued while an
+event of its packet is still in a lane register or steering queue, and that the state drains once
+the inputs stop. A message that a state does not expect is an error. The partition model follows
+one partition's pipeline with a beat per cycle, with two contexts, two fragments, two slots and
+two step rows, the valid flags, the bank ports with old data on a collision, the slot-valid flags
+and the sequencer's beat rules. It checks that every load delivers exactly the bits of its own
+packet and that every step compares exactly the slots of its batch.
 
-The models have not been run yet. Their results, the choices that writing them forced, and what
-any model cut down to finish within five minutes leaves out, are recorded in this section once
-they run.
+The partition model places an event's bank write at stage W, a load's bank read at stage R and a
+step's comparison at stage S, counted in cycles after the beat's input register. Both models run
+under Rumur on 8 threads with a limit of five minutes. The runs are listed below.
+
+==========================  ===============================================  =========  =====  ======
+Run                         Size                                             States     Time   Result
+==========================  ===============================================  =========  =====  ======
+Ordering                    Steering queues of one entry, pending queue of   34,724     10 s   pass
+                            two
+Ordering, full queue        As above, pending queue of one entry             34,652     9 s    pass
+Partition                   W = 2, R = 2 with write forwarding, S = 3, one   2,376,800  36 s   pass
+                            bank
+Partition, two banks        As above, the two fragments in two banks         988,600    19 s   pass
+Clear forwarding            W = 2, R = 3 with clear forwarding, S = 4        6,694,800  122 s  pass
+==========================  ===============================================  =========  =====  ======
+
+The ordering model with the RTL's steering queues of two entries found no error in 458,964 states
+in the one run made, outside the model target, but took 406 s, over the limit. The ordering model leaves out
+the pending queue's eight entries and 128 contexts, the batch engine's timing (free or busy at
+random in each cycle), fragment values, the partitions' pipelines and the CONTROL enable. It
+treats a second packet-end of a context whose first is in flight as an error. The partition model
+leaves out mask contents and mask accesses, for which a stall beat stands in, the fragment
+table's contents and its read-write order, more than two steps and configuration reads.
+
+Four unsafe choices were run, and each gave the counterexample listed below. Each became a
+testbench case.
+
+=====================================  ================================  =============================
+Choice                                 Counterexample                    Testbench case
+=====================================  ================================  =============================
+R = W = 2, no forwarding               A load in the same beat as its    Last event in the
+                                       last event misses that bit        packet-end's cycle
+R = 3 without clear forwarding         The next packet's event in the    Next packet's event in the
+                                       beat after the load writes into   cycle after the packet-end
+                                       the stale row, and the load's
+                                       clear drops it
+S = 2 with R = 2                       The first step compares before    One-context batch hitting
+                                       its slot is filled                row 0 after reset
+S = 5 with R = 2                       The last step of a batch sees     Back-to-back batches with
+                                       the next batch's loads            hits in row 63
+=====================================  ================================  =============================
+
+Writing the models forced the decisions below.
+
+* A load reads the banks at the edge at which an event of the previous beat writes, and the bits
+  of that event and of an event in its own beat are forwarded into the load. Reading one cycle
+  later with the clear forwarded to the next beat's event also passes, but was not built.
+* A step compares the slots at S = R + 1 or R + 2. The RTL uses S = R + 1, so step 0 in the beat
+  after the last load sees its slot with no cycle to spare (section 6).
+* The packet-end's wait may treat an event that leaves its steering queue in the same cycle as
+  gone, so that the load shares the beat of that event. The RTL does not use this freedom and
+  issues the load one beat later, which the latency budget of section 9 includes.
+* A held event is released when its load is issued and reaches a partition in a later beat.
+* ``end_ready`` is computed from the registered packet-end input.
+* An empty pending queue is bypassed only when the sequencer can issue the load in that cycle.
+
+The ordering model describes the rule with a generation bit for each context. The RTL implements
+the same rule with the closing and held flags of section 4, and it accepts a second packet-end of
+a pending context into its input register, which the model does not allow. The model was not
+rerun on the flag mechanism, so the flags, the second packet-end and the flow tag write at
+release are covered by the testbench only.
