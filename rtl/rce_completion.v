@@ -170,6 +170,7 @@ reg                      slot_read_done;
 reg [SLOT_BITS-1:0]      slot_read_index;
 
 integer s;
+integer t;
 
 reg [BATCH_CONTEXTS-1:0] count_mask;
 
@@ -204,6 +205,7 @@ reg                    config_write_done;
 
 reg [BATCH_CONTEXTS-1:0] context_match;
 reg [SLOT_BITS-1:0]      read_slot;
+reg [CONTEXT_BITS-1:0]   read_context;
 
 wire                    write_hazard;
 wire [BATCH_CONTEXTS-1:0] read_choice;
@@ -229,10 +231,12 @@ assign read_choice  = write_hazard ? context_match : read_pending;
 
 // lowest waiting slot
 always @* begin
-    read_slot = {SLOT_BITS{1'b0}};
+    read_slot    = {SLOT_BITS{1'b0}};
+    read_context = batch_contexts[CONTEXT_BITS-1:0];
     for (s = BATCH_CONTEXTS - 1; s >= 0; s = s - 1) begin
         if (read_choice[s]) begin
-            read_slot = s[SLOT_BITS-1:0];
+            read_slot    = s[SLOT_BITS-1:0];
+            read_context = batch_contexts[CONTEXT_BITS*s +: CONTEXT_BITS];
         end
     end
 end
@@ -244,7 +248,7 @@ assign do_config_write = config_pending & config_write;
 
 assign table_enable  = do_write | do_slot_read | do_config_read;
 assign table_address = do_write     ? write_context :
-                       do_slot_read ? batch_contexts[CONTEXT_BITS*read_slot +: CONTEXT_BITS] :
+                       do_slot_read ? read_context :
                                       config_context;
 
 rce_ram_flow_tag u_flow_tag_table (
@@ -268,8 +272,14 @@ always @(posedge clk) begin
     if (do_slot_read) begin
         slot_read_index <= read_slot;
     end
-    if (slot_read_done) begin
-        batch_tags[32*slot_read_index +: 32] <= table_read[31:0];
+end
+
+// tag store, by slot compare
+always @(posedge clk) begin
+    for (t = 0; t < BATCH_CONTEXTS; t = t + 1) begin
+        if (slot_read_done && slot_read_index == t[SLOT_BITS-1:0]) begin
+            batch_tags[32*t +: 32] <= table_read[31:0];
+        end
     end
 end
 

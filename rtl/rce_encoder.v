@@ -134,6 +134,7 @@ reg [SLOT_BITS-1:0] pick_slot;
 
 integer r;
 integer s;
+integer q;
 
 assign work_lower   = lower_or(work_bits);
 assign work_lowest  = work_bits & ~work_lower;
@@ -302,7 +303,9 @@ wire [ID_COUNT*BATCH_CONTEXTS-1:0] reported_flat;
 wire [ID_COUNT-1:0]          id_select;
 wire                         apply_batch;
 wire                         check_alert;
-wire [ID_COUNT-1:0]          check_reported;
+reg  [ID_COUNT-1:0]          check_reported;
+reg  [31:0]                  check_tag;
+reg  [CONTEXT_BITS-1:0]      check_context;
 wire                         seen;
 wire                         send;
 wire                         drop;
@@ -310,7 +313,6 @@ wire                         drop;
 assign apply_batch   = check_valid & check_header;
 assign batch_applied = apply_batch;
 assign check_alert   = check_valid & ~check_header & check_enable;
-assign check_reported = reported_flat[ID_COUNT*check_slot +: ID_COUNT];
 assign seen          = check_reported[check_id];
 assign send          = check_alert & ~seen;
 assign drop          = check_alert & seen;
@@ -320,6 +322,20 @@ always @(posedge clk) begin
     if (apply_batch) begin
         slot_contexts <= batch_contexts;
         slot_tags     <= batch_tags;
+    end
+end
+
+// slot of the checked alert, by compare
+always @* begin
+    check_reported = {ID_COUNT{1'b0}};
+    check_tag      = 32'd0;
+    check_context  = {CONTEXT_BITS{1'b0}};
+    for (q = 0; q < BATCH_CONTEXTS; q = q + 1) begin
+        if (check_slot == q[SLOT_BITS-1:0]) begin
+            check_reported = reported_flat[ID_COUNT*q +: ID_COUNT];
+            check_tag      = slot_tags[32*q +: 32];
+            check_context  = slot_contexts[CONTEXT_BITS*q +: CONTEXT_BITS];
+        end
     end
 end
 
@@ -367,11 +383,11 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    alert_word <= {slot_tags[32*check_slot +: 32],
+    alert_word <= {check_tag,
                    check_rule,
                    check_id,
                    check_code,
-                   slot_contexts[CONTEXT_BITS*check_slot +: CONTEXT_BITS]};
+                   check_context};
 end
 
 assign alert_sent = alert_push;

@@ -263,6 +263,8 @@ end
 
 // The packet-end leaves once every event of its packet has left the lane
 // registers and steering queues (closing flags, set in its first cycle).
+// Its flow tag is written as it leaves, so a second packet-end held here
+// can't overwrite the tag of the first before that batch has read it.
 wire closing_remaining;
 wire second_block;
 wire end_leave;
@@ -445,7 +447,7 @@ end
 // ===============================================================
 assign evt_ready         = lane_ready;
 assign end_ready         = end_ready_register;
-assign tag_write_valid   = end_fresh;
+assign tag_write_valid   = end_leave;
 assign tag_write_context = end_context_register;
 assign tag_write_data    = end_flow_tag_register;
 assign packet_accepted   = end_fresh;

@@ -7,7 +7,7 @@
 /* verilator lint_off UNUSEDPARAM */
 
 // sizes
-localparam integer BATCH_CONTEXTS      = 4;
+localparam integer BATCH_CONTEXTS      = 6;
 localparam integer SLOT_BITS           = 3;
 localparam integer COMPLETION_DEPTH    = 16;
 localparam integer PARTITIONS          = 4;

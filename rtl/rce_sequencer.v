@@ -81,6 +81,7 @@ output wire [31:0]                            beat_wdata;
 
 integer p;
 integer s;
+integer k;
 
 // ===============================================================
 // State
@@ -104,7 +105,7 @@ wire do_config;
 wire do_start;
 wire do_step;
 wire [2:0] config_op;
-wire [CONTEXT_BITS-1:0] slot_context;
+reg  [CONTEXT_BITS-1:0] slot_context;
 
 assign insert_allowed = ~idle_beat & ~loading & (~stepping | (row != 6'd0));
 assign do_config      = cfg_valid & insert_allowed;
@@ -114,7 +115,16 @@ assign do_step        = stepping & ~idle_beat & ~do_config & (credit != {CREDIT_
 assign config_op = cfg_fragment ? (cfg_write ? OP_FRAGMENT_WRITE : OP_FRAGMENT_READ)
                                 : (cfg_write ? OP_MASK_WRITE : OP_MASK_READ);
 
-assign slot_context = slot_contexts[slot*CONTEXT_BITS +: CONTEXT_BITS];
+// The slot counter passes the last slot after the loads, so the context
+// is picked by compare and reads zero beyond BATCH_CONTEXTS.
+always @* begin
+    slot_context = {CONTEXT_BITS{1'b0}};
+    for (k = 0; k < BATCH_CONTEXTS; k = k + 1) begin
+        if (slot == k[SLOT_BITS-1:0]) begin
+            slot_context = slot_contexts[k*CONTEXT_BITS +: CONTEXT_BITS];
+        end
+    end
+end
 
 always @* begin
     for (p = 0; p < PARTITIONS; p = p + 1) begin

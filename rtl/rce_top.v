@@ -120,9 +120,9 @@ input  wire        s_axi_rready;
 input  wire        scan_en;
 input  wire        test_mode;
 /* verilator lint_off UNUSEDSIGNAL */
-input  wire [15:0] scan_in;
+input  wire [47:0] scan_in;
 /* verilator lint_on UNUSEDSIGNAL */
-output wire [15:0] scan_out;
+output wire [47:0] scan_out;
 
 localparam integer WORD_BITS   = PARTITIONS * HIT_BITS;
 localparam integer CONTEXT_SET = CONTEXT_BITS * BATCH_CONTEXTS;
@@ -406,13 +406,13 @@ rce_command_link u_command_link (
 // ===============================================================
 
 // The partitions run in lockstep, so the hit control of partition 0
-// stands for all four. The scan outputs are stitched by the flow.
+// stands for all four.
 /* verilator lint_off UNUSEDSIGNAL */
 wire [PARTITIONS-1:0]              partition_hit_valid;
 wire [PARTITIONS*6-1:0]            partition_hit_row;
 wire [PARTITIONS-1:0]              partition_hit_batch_start;
-wire [PARTITIONS*8-1:0]            partition_scan_out;
 /* verilator lint_on UNUSEDSIGNAL */
+wire [PARTITIONS*8-1:0]            partition_scan_out;
 wire [PARTITIONS*HIT_BITS-1:0]     partition_hit_bits;
 
 rce_partition u_partition0 (
@@ -434,7 +434,7 @@ rce_partition u_partition0 (
     .cfg_rvalid      (partition_cfg_rvalid[0]),
     .cfg_rdata       (partition_cfg_rdata[0*32 +: 32]),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
+    .scan_in         (scan_in[16+0*8 +: 8]),
     .scan_out        (partition_scan_out[0*8 +: 8]),
     .hit_valid       (partition_hit_valid[0]),
     .hit_row         (partition_hit_row[0*6 +: 6]),
@@ -461,7 +461,7 @@ rce_partition u_partition1 (
     .cfg_rvalid      (partition_cfg_rvalid[1]),
     .cfg_rdata       (partition_cfg_rdata[1*32 +: 32]),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
+    .scan_in         (scan_in[16+1*8 +: 8]),
     .scan_out        (partition_scan_out[1*8 +: 8]),
     .hit_valid       (partition_hit_valid[1]),
     .hit_row         (partition_hit_row[1*6 +: 6]),
@@ -488,7 +488,7 @@ rce_partition u_partition2 (
     .cfg_rvalid      (partition_cfg_rvalid[2]),
     .cfg_rdata       (partition_cfg_rdata[2*32 +: 32]),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
+    .scan_in         (scan_in[16+2*8 +: 8]),
     .scan_out        (partition_scan_out[2*8 +: 8]),
     .hit_valid       (partition_hit_valid[2]),
     .hit_row         (partition_hit_row[2*6 +: 6]),
@@ -515,7 +515,7 @@ rce_partition u_partition3 (
     .cfg_rvalid      (partition_cfg_rvalid[3]),
     .cfg_rdata       (partition_cfg_rdata[3*32 +: 32]),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
+    .scan_in         (scan_in[16+3*8 +: 8]),
     .scan_out        (partition_scan_out[3*8 +: 8]),
     .hit_valid       (partition_hit_valid[3]),
     .hit_row         (partition_hit_row[3*6 +: 6]),
@@ -660,6 +660,8 @@ assign s_axi_arready = axi_arready_register & axi_rst_n;
 assign s_axi_bvalid  = axi_bvalid_register & axi_rst_n;
 assign s_axi_rvalid  = axi_rvalid_register & axi_rst_n;
 
-assign scan_out = 16'd0;
+// The top's own chains (bits 15:0) are stitched by the flow, and the
+// partition chains pass straight through.
+assign scan_out = {partition_scan_out, 16'd0};
 
 endmodule
