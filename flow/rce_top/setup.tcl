@@ -1,0 +1,106 @@
+# ---------------------------------------------------------------
+# setup.tcl  rce_top layout settings
+# ---------------------------------------------------------------
+
+# ---------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------
+# The die is five times as wide as it is tall. Its width follows from the
+# partition row, and the strips take the height that the partitions leave.
+# The north strip holds the ingress, whose steering crossbar needs rows in
+# both directions; the south strip keeps the turned memories and its logic.
+set aspect_ratio         5
+set partition_pattern    rce_partition
+set partition_count      4
+set channel_width        9.9
+set west_channel_width   10.5
+set north_strip_min      10.0
+set south_strip_min      22.0
+
+# The core stops two rows short of the north and south edges, so the strap
+# ends keep clear of the pins there.
+set core_margin          0.54
+
+# Rows, tracks and taps
+set site_name            asap7sc7p5t
+set row_height           0.27
+set site_width           0.054
+set tap_cell             TAPCELL_ASAP7_75t_R
+set tap_distance         25
+
+# ---------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------
+# South strip memories, from the centre outwards on each side of the alert
+# pins, turned so that their pin edge faces north
+set south_macros_west    {fakeram_256x128}
+set south_macros_east    {fakeregfile_64x64 fakeram7_128x64}
+set south_macro_turn     R270
+set south_centre_gap     50.0
+set south_macro_gap      4.0
+set macro_halo           2.0
+set partition_halo       1.0
+
+# ---------------------------------------------------------------
+# Layers
+# ---------------------------------------------------------------
+set signal_layers        M2-M7
+set clock_layers         M4-M7
+set horizontal_pin_layer M4
+set vertical_pin_layer   M5
+
+# The platform gives M8 and M9 no resistance, which stops drop analysis.
+# These are the extraction rules' figures, in the units of the other layers.
+set upper_layer_resistance {
+    M8 8.4e-3
+    M9 8.9e-3
+}
+
+# ---------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------
+# Share of the north and south edges around the centre given to the
+# event and alert pins
+set north_pin_span       0.30
+set south_pin_span       0.20
+set north_pins           {evt*_valid evt*_context* evt*_fragment* evt*_offset* evt*_ready end_*}
+set south_pins           {alert_*}
+set west_pins            {core_clk axi_clk core_rst_n axi_rst_n scan_en test_mode scan_in* scan_out* s_axi_*}
+
+# ---------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------
+# Layer, width, spacing inside a pair, pitch and offset from the core edge
+# to the centre of the first VDD strap. M8 and M9 carry the bump feed. Their
+# straps repeat every 10 um, so the bumps of each rail (50 um apart, VDD
+# from x 15 and y 15.5, VSS 25 um further in both axes) sit over a strap of
+# their own rail.
+set grid_straps {
+    M5 0.12  0.072 5.4  0.300
+    M6 0.288 0.096 5.4  0.513
+    M7 0.544 4.856 10.8 2.000
+    M8 1.6   3.4   10.0 4.960
+    M9 1.6   3.4   10.0 5.000
+}
+
+# Via pitches that keep the upper via arrays within the spacing rules
+set grid_cut_pitch {
+    M6 0.078
+    M8 0.114
+}
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+set scan_enable_port     scan_en
+set scan_flop_pattern    {^DFFHQNx([123])_ASAP7_75t_(R|L)$}
+set scan_flop_twin       {SDFHx\1_ASAP7_75t_\2}
+set scan_chains          {core_clk 15 axi_clk 1}
+set scan_chain_limit     500
+set scan_chain_end_skip  {}
+set scan_out_buffer      BUFx2_ASAP7_75t_R
+
+# ---------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------
+set place_density        0.60
