@@ -12,7 +12,7 @@ module rce_alert_queue (
     alert_data
 );
 
-localparam [6:0] CAPACITY = 7'd66;
+localparam [6:0] CAPACITY = 7'd67;
 
 input  wire        clk;
 input  wire        core_reset;
@@ -26,34 +26,41 @@ output reg  [63:0] alert_data;
 // ===============================================================
 // Occupancy
 // ===============================================================
-// Alerts sit in three places, oldest first: the output register, the
-// memory's read latch (staged) and the memory rows (stored). A row is
-// read only at an edge after the one that wrote it, because the memory
-// returns the old row on a same-edge collision.
-reg       staged_valid;
-reg [6:0] stored_count;
-reg [5:0] write_address;
-reg [5:0] read_address;
+// Alerts sit in four places, oldest first: the output register, the
+// prefetch register, the memory's read latch (staged) and the memory rows
+// (stored). A row is read only at an edge after the one that wrote it,
+// because the memory returns the old row on a same-edge collision.
+reg        prefetch_valid;
+reg [63:0] prefetch_data;
+reg        staged_valid;
+reg [6:0]  stored_count;
+reg [5:0]  write_address;
+reg [5:0]  read_address;
 
-wire        output_open;
-wire        staged_to_output;
+wire        feed_staged;
 wire        bypass;
+wire        feed;
+wire [63:0] feed_data;
 wire        memory_write;
 wire        memory_read;
-wire        output_valid_next;
 wire        staged_valid_next;
 wire [6:0]  stored_count_next;
 wire [63:0] memory_data;
+wire [2:0]  held_count;
 
-assign output_open       = ~alert_valid | alert_ready;
-assign staged_to_output  = output_open & staged_valid;
-assign bypass            = output_open & ~staged_valid & (stored_count == 7'd0) & alert_push;
+// The feed side sees only registered state. It hands the output stage a
+// word only while the prefetch register is empty, so the word always
+// finds room whatever alert_ready does in this cycle.
+assign feed_staged       = staged_valid & ~prefetch_valid;
+assign bypass            = ~staged_valid & (stored_count == 7'd0) & alert_push & ~prefetch_valid;
+assign feed              = feed_staged | bypass;
+assign feed_data         = staged_valid ? memory_data : alert_word;
 assign memory_write      = alert_push & ~bypass;
-assign memory_read       = (stored_count != 7'd0) & (~staged_valid | staged_to_output);
+assign memory_read       = (stored_count != 7'd0) & (~staged_valid | feed_staged);
 
-assign output_valid_next = staged_to_output | bypass | (alert_valid & ~alert_ready);
-assign staged_valid_next = memory_read | (staged_valid & ~staged_to_output);
+assign staged_valid_next = memory_read | (staged_valid & ~feed_staged);
 assign stored_count_next = stored_count + {6'd0, memory_write} - {6'd0, memory_read};
+assign held_count        = {2'd0, alert_valid} + {2'd0, prefetch_valid} + {2'd0, staged_valid} + {2'd0, alert_push};
 
 rce_ram_alert_fifo u_alert_fifo_ram (
     .clk           (clk),
@@ -66,19 +73,20 @@ rce_ram_alert_fifo u_alert_fifo_ram (
     .read_data     (memory_data)
 );
 
+// The free count leaves out the transfer of this cycle, which alert_ready
+// decides late. It is therefore low by one for a cycle after each
+// transfer, and never high.
 always @(posedge clk) begin
     if (core_reset) begin
-        alert_valid   <= 1'b0;
         staged_valid  <= 1'b0;
         stored_count  <= 7'd0;
         write_address <= 6'd0;
         read_address  <= 6'd0;
         alert_free    <= CAPACITY;
     end else begin
-        alert_valid   <= output_valid_next;
         staged_valid  <= staged_valid_next;
         stored_count  <= stored_count_next;
-        alert_free    <= CAPACITY - {6'd0, output_valid_next} - {6'd0, staged_valid_next} - stored_count_next;
+        alert_free    <= CAPACITY - {4'd0, held_count} - stored_count;
         if (memory_write) begin
             write_address <= write_address + 6'd1;
         end
@@ -89,13 +97,32 @@ always @(posedge clk) begin
 end
 
 // ===============================================================
-// Output register
+// Output and prefetch registers
 // ===============================================================
+// alert_ready comes late from the port, so it only drives the enables of
+// these two registers.
+wire output_load;
+wire prefetch_load;
+
+assign output_load   = (~alert_valid | alert_ready) & (prefetch_valid | feed);
+assign prefetch_load = feed & alert_valid & ~alert_ready;
+
 always @(posedge clk) begin
-    if (staged_to_output) begin
-        alert_data <= memory_data;
-    end else if (bypass) begin
-        alert_data <= alert_word;
+    if (core_reset) begin
+        alert_valid    <= 1'b0;
+        prefetch_valid <= 1'b0;
+    end else begin
+        alert_valid    <= prefetch_valid | feed | (alert_valid & ~alert_ready);
+        prefetch_valid <= alert_valid & ~alert_ready & (prefetch_valid | feed);
+    end
+end
+
+always @(posedge clk) begin
+    if (output_load) begin
+        alert_data <= prefetch_valid ? prefetch_data : feed_data;
+    end
+    if (prefetch_load) begin
+        prefetch_data <= feed_data;
     end
 end
 

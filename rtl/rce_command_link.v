@@ -54,7 +54,7 @@ input  wire [7:0]                         in_entry;
 input  wire [31:0]                        in_wdata;
 
 // to the partitions
-output reg                                partition_reset;
+output reg  [PARTITIONS-1:0]              partition_reset;
 output reg  [PARTITIONS-1:0]              evt_valid;
 output reg  [PARTITIONS*CONTEXT_BITS-1:0] evt_context;
 output reg  [PARTITIONS*8-1:0]            evt_fragment;
@@ -91,8 +91,12 @@ reg [2:0]                         first_word;
 reg [7:0]                         first_entry;
 reg [31:0]                        first_wdata;
 
+// one reset copy per partition, each placed near its own partition
 always @(posedge clk) begin
-    partition_reset <= reset;
+    partition_reset <= {PARTITIONS{reset}};
+end
+
+always @(posedge clk) begin
     if (reset) begin
         first_event_valid <= {PARTITIONS{1'b0}};
         first_op          <= {PARTITIONS*3{1'b0}};

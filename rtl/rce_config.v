@@ -151,6 +151,41 @@ always @* begin
 end
 
 // ===============================================================
+// Replies
+// ===============================================================
+// Partition replies pass a register chain from the far end, one stage
+// for each partition, so that no path crosses more than one partition.
+// Only the partition addressed replies, so the chain merges by OR.
+reg [PARTITIONS-1:0]    reply_valid;
+reg [PARTITIONS*32-1:0] reply_data;
+reg                     south_reply;
+reg [31:0]              south_reply_data;
+
+integer p;
+
+always @(posedge clk) begin
+    if (reset) begin
+        reply_valid <= {PARTITIONS{1'b0}};
+        south_reply <= 1'b0;
+    end else begin
+        reply_valid[PARTITIONS-1] <= partition_cfg_rvalid[PARTITIONS-1];
+        for (p = 0; p < PARTITIONS - 1; p = p + 1) begin
+            reply_valid[p] <= partition_cfg_rvalid[p] | reply_valid[p+1];
+        end
+        south_reply <= south_cfg_done;
+    end
+end
+
+always @(posedge clk) begin
+    reply_data[(PARTITIONS-1)*32 +: 32] <= {32{partition_cfg_rvalid[PARTITIONS-1]}} & partition_cfg_rdata[(PARTITIONS-1)*32 +: 32];
+    for (p = 0; p < PARTITIONS - 1; p = p + 1) begin
+        reply_data[p*32 +: 32] <= ({32{partition_cfg_rvalid[p]}} & partition_cfg_rdata[p*32 +: 32])
+                                | ({32{reply_valid[p+1]}} & reply_data[(p+1)*32 +: 32]);
+    end
+    south_reply_data <= south_cfg_rdata;
+end
+
+// ===============================================================
 // Access
 // ===============================================================
 reg         access_fragment;
@@ -166,8 +201,8 @@ wire [31:0] partition_rdata;
 wire        partition_reply;
 
 assign access_partition = access_fragment ? access_address[11:10] : access_address[8:7];
-assign partition_rdata  = partition_cfg_rdata[access_partition*32 +: 32];
-assign partition_reply  = partition_wait & partition_cfg_rvalid[access_partition];
+assign partition_rdata  = reply_data[31:0];
+assign partition_reply  = partition_wait & reply_valid[0];
 
 // fragment and mask fields (rule R = 16 k + 4 p + m)
 assign north_cfg_fragment  = access_fragment;
@@ -249,14 +284,14 @@ always @(posedge clk) begin
             partition_wait  <= 1'b1;
         end
 
-        if (partition_reply || (south_wait && south_cfg_done)) begin
+        if (partition_reply || (south_wait && south_reply)) begin
             core_busy      <= 1'b0;
             partition_wait <= 1'b0;
             south_wait     <= 1'b0;
             done_extend    <= 1'b1;
             core_done      <= 1'b1;
             core_response  <= RESPONSE_OKAY;
-            core_rdata     <= partition_reply ? partition_rdata : south_cfg_rdata;
+            core_rdata     <= partition_reply ? partition_rdata : south_reply_data;
         end
     end
 end

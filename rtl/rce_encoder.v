@@ -106,6 +106,7 @@ reg [SLOT_BITS-1:0] action_slot;
 reg                 check_valid;
 reg                 check_header;
 reg                 check_enable;
+reg                 check_seen;
 reg [6:0]           check_code;
 reg [7:0]           check_id;
 reg [9:0]           check_rule;
@@ -303,19 +304,19 @@ wire [ID_COUNT*BATCH_CONTEXTS-1:0] reported_flat;
 wire [ID_COUNT-1:0]          id_select;
 wire                         apply_batch;
 wire                         check_alert;
-reg  [ID_COUNT-1:0]          check_reported;
+reg  [ID_COUNT-1:0]          action_reported;
 reg  [31:0]                  check_tag;
 reg  [CONTEXT_BITS-1:0]      check_context;
-wire                         seen;
+wire                         action_seen_stored;
+wire                         action_seen_ahead;
 wire                         send;
 wire                         drop;
 
 assign apply_batch   = check_valid & check_header;
 assign batch_applied = apply_batch;
 assign check_alert   = check_valid & ~check_header & check_enable;
-assign seen          = check_reported[check_id];
-assign send          = check_alert & ~seen;
-assign drop          = check_alert & seen;
+assign send          = check_alert & ~check_seen;
+assign drop          = check_alert & check_seen;
 assign id_select     = {{(ID_COUNT-1){1'b0}}, 1'b1} << check_id;
 
 always @(posedge clk) begin
@@ -327,16 +328,33 @@ end
 
 // slot of the checked alert, by compare
 always @* begin
-    check_reported = {ID_COUNT{1'b0}};
-    check_tag      = 32'd0;
-    check_context  = {CONTEXT_BITS{1'b0}};
+    check_tag     = 32'd0;
+    check_context = {CONTEXT_BITS{1'b0}};
     for (q = 0; q < BATCH_CONTEXTS; q = q + 1) begin
         if (check_slot == q[SLOT_BITS-1:0]) begin
-            check_reported = reported_flat[ID_COUNT*q +: ID_COUNT];
-            check_tag      = slot_tags[32*q +: 32];
-            check_context  = slot_contexts[CONTEXT_BITS*q +: CONTEXT_BITS];
+            check_tag     = slot_tags[32*q +: 32];
+            check_context = slot_contexts[CONTEXT_BITS*q +: CONTEXT_BITS];
         end
     end
+end
+
+// The bitmap is looked up a stage early, as soon as the action word is
+// read. That look-up misses the bit set by the alert one stage ahead and
+// the clear by a header one stage ahead, so both are applied here.
+always @* begin
+    action_reported = {ID_COUNT{1'b0}};
+    for (q = 0; q < BATCH_CONTEXTS; q = q + 1) begin
+        if (action_slot == q[SLOT_BITS-1:0]) begin
+            action_reported = reported_flat[ID_COUNT*q +: ID_COUNT];
+        end
+    end
+end
+
+assign action_seen_stored = action_reported[action_word[7:0]];
+assign action_seen_ahead  = send & (check_slot == action_slot) & (check_id == action_word[7:0]);
+
+always @(posedge clk) begin
+    check_seen <= ~apply_batch & (action_seen_stored | action_seen_ahead);
 end
 
 genvar g;

@@ -95,6 +95,7 @@ reg [LANE_ENTRIES-1:0]  lane_closing;
 reg [CONTEXT_BITS-1:0]  lane_context  [0:LANE_ENTRIES-1];
 reg [9:0]               lane_fragment [0:LANE_ENTRIES-1];
 reg [15:0]              lane_offset   [0:LANE_ENTRIES-1];
+reg [CONTEXT_BITS-1:0]  lane_last_context [0:LANES-1];
 reg [LANES-1:0]         lane_write_pointer;
 reg [LANES-1:0]         lane_read_pointer;
 reg [LANES-1:0]         lane_fresh;
@@ -159,8 +160,10 @@ assign load_second = end_held & ~end_fresh & end_second & (end_context_register 
 reg [LANE_ENTRIES-1:0]  lane_held_now;
 reg [LANE_ENTRIES-1:0]  lane_closing_now;
 reg [LANE_ENTRIES-1:0]  lane_release;
+reg [LANES-1:0]         head_open;
 reg [LANES-1:0]         head_go;
 reg [1:0]               head_partition [0:LANES-1];
+reg [QUEUES-1:0]        queue_fill;
 reg [QUEUES-1:0]        queue_push;
 reg [QUEUES-1:0]        queue_room;
 reg [LANE_ENTRIES-1:0]  lane_is_fresh;
@@ -173,9 +176,10 @@ always @* begin
         queue_room[i] = ~(queue_valid[2*i] & queue_valid[2*i+1]);
     end
 
-    // pending look-up for the entry written at the last edge
+    // pending look-up for the entry written at the last edge, from a copy
+    // of its context, to keep the write pointer off this path
     for (l = 0; l < LANES; l = l + 1) begin
-        fresh_pending[l] = pending[lane_context[2*l + {31'd0, ~lane_write_pointer[l]}]];
+        fresh_pending[l] = pending[lane_last_context[l]];
     end
 
     for (i = 0; i < LANE_ENTRIES; i = i + 1) begin
@@ -184,12 +188,17 @@ always @* begin
         lane_closing_now[i] = end_fresh ? (lane_valid[i] & (lane_context[i] == end_context_register)) : lane_closing[i];
     end
 
+    // The entry data is written wherever the head could move, since the
+    // target entry is empty. Only the flags and pointers wait for the
+    // pending look-up.
+    queue_fill = {QUEUES{1'b0}};
     queue_push = {QUEUES{1'b0}};
     for (l = 0; l < LANES; l = l + 1) begin
         head_partition[l] = lane_fragment[2*l + {31'd0, lane_read_pointer[l]}][9:8];
-        head_go[l]        = lane_valid[2*l + {31'd0, lane_read_pointer[l]}]
-                          & ~lane_held_now[2*l + {31'd0, lane_read_pointer[l]}]
+        head_open[l]      = lane_valid[2*l + {31'd0, lane_read_pointer[l]}]
                           & queue_room[4*l + {30'd0, head_partition[l]}];
+        head_go[l]        = head_open[l] & ~lane_held_now[2*l + {31'd0, lane_read_pointer[l]}];
+        queue_fill[4*l + {30'd0, head_partition[l]}] = head_open[l];
         queue_push[4*l + {30'd0, head_partition[l]}] = head_go[l];
     end
 
@@ -370,9 +379,11 @@ always @(posedge clk) begin
 
         // queue arrivals from the lane heads
         for (i = 0; i < QUEUES; i = i + 1) begin
+            if (queue_fill[i]) begin
+                queue_closing[2*i + {31'd0, queue_write_pointer[i]}] <= lane_closing_now[2*(i/4) + {31'd0, lane_read_pointer[i/4]}];
+            end
             if (queue_push[i]) begin
                 queue_valid[2*i + {31'd0, queue_write_pointer[i]}]   <= 1'b1;
-                queue_closing[2*i + {31'd0, queue_write_pointer[i]}] <= lane_closing_now[2*(i/4) + {31'd0, lane_read_pointer[i/4]}];
                 queue_write_pointer[i]                               <= ~queue_write_pointer[i];
             end
         end
@@ -421,11 +432,12 @@ always @(posedge clk) begin
             lane_context[2*l + {31'd0, lane_write_pointer[l]}]  <= evt_context[l*CONTEXT_BITS +: CONTEXT_BITS];
             lane_fragment[2*l + {31'd0, lane_write_pointer[l]}] <= evt_fragment[l*10 +: 10];
             lane_offset[2*l + {31'd0, lane_write_pointer[l]}]   <= evt_offset[l*16 +: 16];
+            lane_last_context[l]                                <= evt_context[l*CONTEXT_BITS +: CONTEXT_BITS];
         end
     end
 
     for (i = 0; i < QUEUES; i = i + 1) begin
-        if (queue_push[i]) begin
+        if (queue_fill[i]) begin
             queue_context[2*i + {31'd0, queue_write_pointer[i]}]  <= lane_context[2*(i/4) + {31'd0, lane_read_pointer[i/4]}];
             queue_fragment[2*i + {31'd0, queue_write_pointer[i]}] <= lane_fragment[2*(i/4) + {31'd0, lane_read_pointer[i/4]}][7:0];
             queue_offset[2*i + {31'd0, queue_write_pointer[i]}]   <= lane_offset[2*(i/4) + {31'd0, lane_read_pointer[i/4]}];

@@ -354,7 +354,7 @@ rce_sequencer u_sequencer (
     .beat_wdata       (beat_wdata)
 );
 
-wire                               partition_reset;
+wire [PARTITIONS-1:0]              partition_reset;
 wire [PARTITIONS-1:0]              partition_evt_valid;
 wire [PARTITIONS*CONTEXT_BITS-1:0] partition_evt_context;
 wire [PARTITIONS*8-1:0]            partition_evt_fragment;
@@ -417,7 +417,7 @@ wire [PARTITIONS*HIT_BITS-1:0]     partition_hit_bits;
 
 rce_partition u_partition0 (
     .core_clk        (core_clk),
-    .core_reset      (partition_reset),
+    .core_reset      (partition_reset[0]),
     .evt_valid       (partition_evt_valid[0]),
     .evt_context     (partition_evt_context[0*CONTEXT_BITS +: CONTEXT_BITS]),
     .evt_fragment    (partition_evt_fragment[0*8 +: 8]),
@@ -444,7 +444,7 @@ rce_partition u_partition0 (
 
 rce_partition u_partition1 (
     .core_clk        (core_clk),
-    .core_reset      (partition_reset),
+    .core_reset      (partition_reset[1]),
     .evt_valid       (partition_evt_valid[1]),
     .evt_context     (partition_evt_context[1*CONTEXT_BITS +: CONTEXT_BITS]),
     .evt_fragment    (partition_evt_fragment[1*8 +: 8]),
@@ -471,7 +471,7 @@ rce_partition u_partition1 (
 
 rce_partition u_partition2 (
     .core_clk        (core_clk),
-    .core_reset      (partition_reset),
+    .core_reset      (partition_reset[2]),
     .evt_valid       (partition_evt_valid[2]),
     .evt_context     (partition_evt_context[2*CONTEXT_BITS +: CONTEXT_BITS]),
     .evt_fragment    (partition_evt_fragment[2*8 +: 8]),
@@ -498,7 +498,7 @@ rce_partition u_partition2 (
 
 rce_partition u_partition3 (
     .core_clk        (core_clk),
-    .core_reset      (partition_reset),
+    .core_reset      (partition_reset[3]),
     .evt_valid       (partition_evt_valid[3]),
     .evt_context     (partition_evt_context[3*CONTEXT_BITS +: CONTEXT_BITS]),
     .evt_fragment    (partition_evt_fragment[3*8 +: 8]),
