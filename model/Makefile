@@ -9,6 +9,9 @@ CC         := cc
 CFLAGS     := -O2 -mcx16
 LIMIT      := 300
 
+# Batch size as built
+BATCH_CONTEXTS := $(shell sed -n 's/.*BATCH_CONTEXTS *= *\([0-9]*\).*/\1/p' ../rtl/rce_params.vh)
+
 .PHONY: model counterexamples cases clean
 
 # ---------------------------------------------------------------
@@ -91,7 +94,7 @@ cases:
 	diff -r $(BUILD)/cases_first $(BUILD)/cases_second
 	for file in ../tests/cases/*.hex; do \
 	  diff $$file $(BUILD)/cases_first/$$(basename $$file) || exit 1; \
-	  python3 rce_model.py $$file || exit 1; \
+	  python3 rce_model.py --batch-contexts $(BATCH_CONTEXTS) $$file || exit 1; \
 	done
 
 clean:

@@ -5,6 +5,7 @@
 
 import argparse
 import random
+import re
 import sys
 from pathlib import Path
 
@@ -13,7 +14,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 from rce_model import (Correlator, batch_order, format_record, KIND_ALERT, KIND_END,  # noqa: E402
                        KIND_EVENT, KIND_IDLE, KIND_PACKET_END, KIND_READ, KIND_WRITE, RULES)
 
-BATCH_CONTEXTS = 4
+# Batch size as built, read from the RTL's parameter file
+PARAMETERS = Path(__file__).resolve().parents[2] / "rtl" / "rce_params.vh"
+BATCH_CONTEXTS = int(re.search(r"BATCH_CONTEXTS\s*=\s*(\d+)", PARAMETERS.read_text()).group(1))
 
 # A batch runs 64 + BATCH_CONTEXTS cycles. Waiting longer than a batch and
 # its alerts after a packet-end makes the next batch start afresh.
