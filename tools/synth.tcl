@@ -15,7 +15,12 @@ foreach line [split [read $list_file] "\n"] {
     if {[string trim $line] ne ""} { lappend sources [string trim $line] }
 }
 close $list_file
-read_rtl -top $top -include $::env(RTL_INCLUDE) {*}$sources
+# Hardened blocks stay instances whose body is neither built nor written
+set box_options {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    foreach module $::env(SYNTH_BLACKBOXES) { lappend box_options -blackbox $module }
+}
+read_rtl -top $top -include $::env(RTL_INCLUDE) {*}$box_options {*}$sources
 
 # Registers stay as written, so that the layout can be checked against the RTL
 # register by register.

@@ -8,6 +8,7 @@ LAYOUT_TOOL  := laypnr
 EQUIV_TOOL   := eqcheck
 SIM_TOOL     := poppy
 PICTURE_TOOL := openroad
+STREAM_TOOL  := klayout
 
 # Synthesis: $(call synthesize,TOP,OUT_DIR,FILE_LIST,SDC)
 define synthesize
@@ -27,7 +28,10 @@ define equiv_reference
 endef
 
 # Layout stage: $(call layout_stage,SCRIPT,LOG,ENVIRONMENT)
-layout_run = $(3) $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
+# Steps that take options of the layout tool's own find them in hooks/.
+LAYOUT_HOOKS := tools/hooks
+layout_run = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(3) $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
+  -log $(2) $(1) > /dev/null 2>&1
 define layout_stage
 	$(call layout_run,$(1),$(2),$(3)) || { tail -40 $(2); exit 1; }
 endef
@@ -49,6 +53,15 @@ define equiv_job
 	  status=$$?; tail -5 equiv.log; exit $$status
 endef
 
+# GDS of a level from its DEF: $(call stream_gds,TOP,DEF,GDS,LOG)
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+define stream_gds
+	$(STREAM_TOOL) -zz -rd top=$(1) -rd def_file=$(2) -rd out_file=$(3) \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(LEF_FILES)" \
+	  -rd gds_files="$(CELL_GDS)" -rd allow_empty='fake.*' -r flow/lib/stream_gds.py > $(4) 2>&1 \
+	  || { tail -20 $(4); exit 1; }
+endef
+
 # Picture of a layout from its DEF
 define layout_picture
 	QT_QPA_PLATFORM=offscreen $(3) $(PICTURE_TOOL) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
@@ -60,3 +73,9 @@ define simulate
 	$(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) $(3) > $(4) 2>&1; \
 	  status=$$?; tail -3 $(4); exit $$status
 endef
+
+# Four-state runs of the project's own checks, every register from X:
+# $(call sim_rtl,FILE_LIST,TOP,LOG) on RTL, and $(call sim_netlist,FILE_LIST,TOP,LOG)
+# on a netlist with the kit's cell models, whose timing is left out
+sim_rtl     = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) > $(3) 2>&1
+sim_netlist = $(SIM_TOOL) sim -nospecify -f $(1) --top $(2) --seed 1 --threads $(THREADS) > $(3) 2>&1
