@@ -40,8 +40,10 @@ TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS  := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # Flops without a scan twin, the scan flops and clock gates (placed by the flow
-# and the wrappers), latches and negative-edge flops
-DONT_USE := DFFHQx4_* DFFASRHQN* DFFL* SDF* ICG* DHL* DLL*
+# and the wrappers), latches and negative-edge flops. Flops with an
+# asynchronous clear stay allowed, since only the reset synchronizers' RTL
+# asks for one.
+DONT_USE := DFFHQx4_* DFFL* SDF* ICG* DHL* DLL*
 
 export PLATFORM_DIR TECH_LEF
 export LEF_FILES     := $(CELL_LEFS) $(MACRO_LEFS)
@@ -76,8 +78,14 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/lib/,stage_floorplan.tcl read_design.tcl f
 PLACE_SCRIPTS     := $(addprefix flow/lib/,stage_place.tcl read_design.tcl floorplan_helpers.tcl reports.tcl \
                        scan_trace.tcl global_place.tcl scan_stitch.tcl detail_place.tcl congestion.tcl)
 CHECK_SCRIPTS     := $(addprefix flow/lib/,stage_checks.tcl read_design.tcl checks.tcl)
+CLOCK_SCRIPTS     := $(addprefix flow/lib/,stage_clock.tcl read_design.tcl reports.tcl) $(LAYOUT_HOOKS)/clock_tree.tcl
+GROUTE_SCRIPTS    := $(addprefix flow/lib/,stage_global_route.tcl read_design.tcl reports.tcl)
+ROUTE_SCRIPTS     := $(addprefix flow/lib/,stage_route.tcl read_design.tcl reports.tcl)
+FINAL_SCRIPTS     := $(addprefix flow/lib/,stage_final.tcl read_design.tcl reports.tcl)
+VIEW_SCRIPTS      := $(addprefix flow/lib/,stage_abstract.tcl stage_timing_view.tcl read_design.tcl)
 
 partition_env = LEVEL=$(PARTITION) LEVEL_DIR=$(PARTITION_DIR) SDC_FILE=$(PARTITION_SDC) FLOW_SCAN_FREE=1
+partition_corner_env = $(partition_env) FAST_LIB_FILES="$(FAST_LIBS)"
 
 # Synthesis
 $(PARTITION_DIR)/synth/$(PARTITION).v: $(call stamp,partition_synth,$(PARTITION_RTL) $(wildcard rtl/*.vh) \
@@ -98,21 +106,88 @@ $(PARTITION_DIR)/2_place.odb: $(PARTITION_DIR)/1_floorplan.odb \
     $(call stamp,partition_place,$(PLACE_SCRIPTS) flow/$(PARTITION)/setup.tcl $(PARTITION_SDC))
 	$(call layout_stage,flow/lib/stage_place.tcl,$(PARTITION_DIR)/2_place.log,$(partition_env))
 
+# Clock tree, with setup and hold repair at both corners
+$(PARTITION_DIR)/3_clock.odb: $(PARTITION_DIR)/2_place.odb \
+    $(call stamp,partition_clock,$(CLOCK_SCRIPTS) flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/clock.tcl \
+                                 $(PARTITION_SDC))
+	$(call layout_stage,flow/lib/stage_clock.tcl,$(PARTITION_DIR)/3_clock.log,$(partition_corner_env))
+
+# Global routing, with repair on the routed estimates
+$(PARTITION_DIR)/4_global_route.odb: $(PARTITION_DIR)/3_clock.odb \
+    $(call stamp,partition_global_route,$(GROUTE_SCRIPTS) flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/clock.tcl \
+                                        $(PARTITION_SDC))
+	$(call layout_stage,flow/lib/stage_global_route.tcl,$(PARTITION_DIR)/4_global_route.log,$(partition_corner_env))
+
+# Detailed routing, on more threads where the machine is quiet
+ROUTE_THREADS ?= $(THREADS)
+$(PARTITION_DIR)/5_route.odb: private THREADS := $(ROUTE_THREADS)
+$(PARTITION_DIR)/5_route.odb: $(PARTITION_DIR)/4_global_route.odb \
+    $(call stamp,partition_route,$(ROUTE_SCRIPTS) flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/clock.tcl \
+                                 $(PARTITION_SDC))
+	$(call layout_stage,flow/lib/stage_route.tcl,$(PARTITION_DIR)/5_route.log,$(partition_corner_env))
+
+# Fill, final database, layout, netlist and parasitics
+$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/5_route.odb \
+    $(call stamp,partition_final,$(FINAL_SCRIPTS) flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/clock.tcl \
+                                 $(PARTITION_SDC))
+	$(call layout_stage,flow/lib/stage_final.tcl,$(PARTITION_DIR)/final.log,$(partition_corner_env))
+
+# GDS: the DEF's wires with the cells' layouts. The kit's fakeram and
+# fakeregfile macros have no layout and stay empty cells.
+$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb flow/lib/stream_gds.py
+	$(call stream_gds,$(PARTITION),$(PARTITION_DIR)/final.def,$@,$(PARTITION_DIR)/final_gds.log)
+
+# Views for the top
+# Timing views are written one corner a session, from the functional
+# constraints without their driving cell.
+VIEW_DIR     := $(PARTITION_DIR)/views
+VIEW_SDC     := $(VIEW_DIR)/$(PARTITION).views.sdc
+TYPICAL_LIBS := $(call cell_libs,TT) $(MACRO_LIBS)
+view_libs     = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+PARTITION_VIEWS := $(VIEW_DIR)/$(PARTITION).lef $(VIEW_DIR)/$(PARTITION).gds \
+                   $(foreach corner,slow typical fast,$(VIEW_DIR)/$(PARTITION)_$(corner).lib)
+
+$(VIEW_SDC): $(PARTITION_SDC)
+	mkdir -p $(VIEW_DIR)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEW_DIR)/$(PARTITION).lef: $(PARTITION_DIR)/final.odb $(VIEW_SCRIPTS)
+	mkdir -p $(VIEW_DIR)
+	$(call layout_stage,flow/lib/stage_abstract.tcl,$(VIEW_DIR)/abstract.log,$(partition_env) VIEW_DIR=$(VIEW_DIR))
+
+$(VIEW_DIR)/$(PARTITION).gds: $(PARTITION_DIR)/final.gds
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/$(PARTITION)_%.lib: $(PARTITION_DIR)/final.odb $(VIEW_SDC) $(VIEW_SCRIPTS)
+	$(call layout_stage,flow/lib/stage_timing_view.tcl,$(VIEW_DIR)/timing_$*.log,$(partition_env) \
+	  SDC_FILE=$(VIEW_SDC) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* LIB_FILES="$(call view_libs,$*)")
+
 # Stage checks
 $(PARTITION_DIR)/reports/checks.rpt: $(PARTITION_DIR)/2_place.odb $(CHECK_SCRIPTS)
 	$(call layout_stage,flow/lib/stage_checks.tcl,$(PARTITION_DIR)/checks.log,$(partition_env) STAGE=2_place)
 	grep -E "^(PASS|FAIL)" $@
 
-# Picture of the placement
+# Pictures of the placement and of the routed layout
 $(PARTITION_DIR)/2_place.png: $(PARTITION_DIR)/2_place.odb flow/lib/picture.tcl
 	$(call layout_picture,flow/lib/picture.tcl,$(PARTITION_DIR)/picture.log,\
 	  LEVEL=$(PARTITION) DEF_FILE=$(PARTITION_DIR)/2_place.def PICTURE=$@)
 
-.PHONY: partition partition-synth partition-floorplan partition-place
+$(PARTITION_DIR)/final.png: $(PARTITION_DIR)/final.odb flow/lib/picture.tcl
+	$(call layout_picture,flow/lib/picture.tcl,$(PARTITION_DIR)/picture_final.log,\
+	  LEVEL=$(PARTITION) DEF_FILE=$(PARTITION_DIR)/final.def PICTURE=$@)
+
+.PHONY: partition partition-synth partition-floorplan partition-place partition-clock partition-global-route \
+        partition-route partition-final partition-views
 partition-synth: $(PARTITION_DIR)/synth/$(PARTITION).v
 partition-floorplan: $(PARTITION_DIR)/1_floorplan.odb
 partition-place: $(PARTITION_DIR)/2_place.odb $(PARTITION_DIR)/2_place.png
-partition: partition-place
+partition-clock: $(PARTITION_DIR)/3_clock.odb
+partition-global-route: $(PARTITION_DIR)/4_global_route.odb
+partition-route: $(PARTITION_DIR)/5_route.odb
+partition-final: $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/final.gds $(PARTITION_DIR)/final.png
+partition-views: $(PARTITION_VIEWS)
+partition: partition-final partition-views
 
 # Equivalence with the RTL, of the synthesized and of the placed netlist.
 # The scan outputs are taken off both sides, and the scan enable is held low.
@@ -132,6 +207,11 @@ partition-equiv: $(PARTITION_REFERENCE) $(PARTITION_DIR)/2_place.equiv.v tools/e
 	$(call equiv_job,$(PARTITION_DIR)/equiv_place,$(PARTITION_REFERENCE),$(PARTITION_DIR)/synth/stages,\
 	  $(PARTITION_DIR)/2_place.equiv.v,tools/equiv/partition.yaml,$(SYNTH_LIBS))
 
+.PHONY: partition-equiv-final
+partition-equiv-final: $(PARTITION_REFERENCE) $(PARTITION_DIR)/final.equiv.v tools/equiv/partition.yaml
+	$(call equiv_job,$(PARTITION_DIR)/equiv_final,$(PARTITION_REFERENCE),$(PARTITION_DIR)/synth/stages,\
+	  $(PARTITION_DIR)/final.equiv.v,tools/equiv/partition.yaml,$(SYNTH_LIBS))
+
 # ---------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------
@@ -140,6 +220,14 @@ check-floorplan: $(PARTITION_DIR)/2_place.odb scripts/check_floorplan.tcl
 	$(call layout_stage,scripts/check_floorplan.tcl,$(PARTITION_DIR)/check_floorplan.log,\
 	  $(partition_env) DB_FILE=$(PARTITION_DIR)/2_place.odb)
 	grep -E "^(PASS|FAIL)" $(PARTITION_DIR)/check_floorplan.log
+
+# The same targets on the routed partition before fill, with the utilization
+# as measured rather than projected
+.PHONY: check-floorplan-routed
+check-floorplan-routed: $(PARTITION_DIR)/5_route.odb scripts/check_floorplan.tcl
+	$(call layout_stage,scripts/check_floorplan.tcl,$(PARTITION_DIR)/check_floorplan_routed.log,\
+	  $(partition_env) DB_FILE=$(PARTITION_DIR)/5_route.odb ROUTED=1)
+	grep -E "^(PASS|FAIL)" $(PARTITION_DIR)/check_floorplan_routed.log
 
 # The same check on a placement with a macro turned the wrong way must fail.
 check-floorplan-bad: $(PARTITION_DIR)/2_place.odb
@@ -161,6 +249,21 @@ ci-equiv: partition-equiv
 ci-early: $(PARTITION_DIR)/2_place.odb
 	signoff run signoff/$(PARTITION).toml --early $(PARTITION_DIR)/2_place.def -j $(THREADS) \
 	  --out $(BUILD)/signoff_early_partition
+
+# ---------------------------------------------------------------
+# Sign-off of the routed partition
+# ---------------------------------------------------------------
+# The layout checks take minutes; the whole run takes far longer and much
+# memory, so only one runs at a time.
+PARTITION_LAYOUT_CHECKS := slack,electrical,clocks,placement,macros,grid,routing
+
+.PHONY: signoff-partition-layout signoff-partition
+signoff-partition-layout: partition-final
+	signoff run signoff/$(PARTITION).toml --only $(PARTITION_LAYOUT_CHECKS) -j $(THREADS) \
+	  --out $(BUILD)/signoff_partition_layout
+
+signoff-partition: partition-final
+	signoff run signoff/$(PARTITION).toml -j $(THREADS) --out $(BUILD)/signoff_partition
 
 # ---------------------------------------------------------------
 # Model and bench

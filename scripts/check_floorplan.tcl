@@ -12,7 +12,7 @@ source flow/$::env(LEVEL)/setup.tcl
 set targets [dict create \
     rce_partition {utilization 46.0 chains 8 chain_limit 500 layers {M2 M6} supply_layer M6
                    pin_sides {hit_* south * north} inner_side east
-                   facing {fakeram7_256x32 north * centre}}]
+                   facing {* centre}}]
 if {![dict exists $targets $::env(LEVEL)]} { error "check_floorplan: no targets for $::env(LEVEL)" }
 set target [dict get $targets $::env(LEVEL)]
 set channel_limit 10.0

@@ -8,6 +8,15 @@ proc read_libraries {} {
     foreach lib $::env(LIB_FILES) { read_liberty $lib }
 }
 
+# Slow and fast corners in one session, for repairs that must hold at both
+proc read_corner_libraries {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef $::env(LEF_FILES) { read_lef $lef }
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES) { read_liberty -corner slow $lib }
+    foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+}
+
 # Object queries that match nothing are counted while the constraints are
 # read, so that the checks can fail on them.
 set ::unmatched_constraints {}
@@ -34,10 +43,30 @@ proc read_constraints {} {
         rename ::plain_$command ::$command
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
+
+    # Estimates calibrated on extraction, where the level asks for them
+    if {[info exists ::estimates_as_extracted] && $::estimates_as_extracted} { tool_hook estimates }
 }
 
 proc read_stage {db_file} {
     read_libraries
     read_db $db_file
     read_constraints
+}
+
+# A stage behind the clock tree: both corners, and port budgets that count
+# from the built tree
+proc read_built_stage {db_file} {
+    read_corner_libraries
+    read_db $db_file
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
+
+# Tool-specific settings of a step, kept with the tool's recipes
+proc tool_hook {name} {
+    if {![info exists ::env(LAYOUT_HOOKS)]} return
+    set file $::env(LAYOUT_HOOKS)/$name.tcl
+    if {[file exists $file]} { uplevel #0 [list source $file] }
 }

@@ -17,7 +17,11 @@ read_constraints
 # Outline, macros, pins, taps and grid
 source flow/$::env(LEVEL)/floorplan.tcl
 source flow/lib/tapcells.tcl
-source flow/lib/grid.tcl
+if {[file exists flow/$::env(LEVEL)/grid.tcl]} {
+    source flow/$::env(LEVEL)/grid.tcl
+} else {
+    source flow/lib/grid.tcl
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Scan flops

@@ -43,36 +43,46 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 lassign [core_box] core_left core_bottom core_right core_top
 
 # Rule masks
-# Two stacks at the core's west and east edges, each pair abutted, with the
-# pin edges turned towards the comparison array between them.
+# Two stacks at the core's west and east edges, with the pin edges turned
+# towards the comparison array between them. The macros of a stack stand
+# 0.5 um apart, because the lower one's last pin lies at its top edge and
+# could not be reached with the upper one abutted.
 lassign [macros_of fakeram7_64x256] mask0 mask1 mask2 mask3
 lassign [macro_size $mask0 R0] mask_width mask_height
+set stack_gap 0.5
 place_macro_at $mask1 $core_left $core_bottom MY
-place_macro_at $mask0 $core_left [expr {$core_bottom + $mask_height}] MY
+place_macro_at $mask0 $core_left [expr {[microns [[$mask1 getBBox] yMax]] + $stack_gap}] MY
 set east_column [expr {$core_right - $mask_width}]
 place_macro_at $mask3 $east_column $core_bottom R0
-place_macro_at $mask2 $east_column [expr {$core_bottom + $mask_height}] R0
+place_macro_at $mask2 $east_column [expr {[microns [[$mask3 getBBox] yMax]] + $stack_gap}] R0
 
-# Vector banks
-# One abutted row along the north edge, turned so that the pins face the array.
-set bank_x $core_left
-foreach bank [macros_of fakeregfile_128x64] {
-    lassign [macro_size $bank R90] bank_width bank_height
-    place_macro_at $bank $bank_x [expr {$core_top - $bank_height}] R90
-    set bank_x [expr {$bank_x + $bank_width}]
+# Vector banks and fragment table
+# One upright row along the north edge between the mask stacks, with a channel
+# before every pin edge. Turned, these macros bring their M4 supply bars to
+# the pin edge, between the pins, and the router could not reach the pins.
+# The two western banks face east and the rest west, across a channel of two
+# shares, and the fragment table stands at the east end, nearest the event
+# pins that address it.
+set row [concat [macros_of fakeregfile_128x64] [macros_of fakeram7_256x32]]
+set east_facing 2
+set row_left [microns [[$mask0 getBBox] xMax]]
+set row_right [microns [[$mask2 getBBox] xMin]]
+set row_width 0.0
+foreach macro $row { set row_width [expr {$row_width + [lindex [macro_size $macro R0] 0]}] }
+set channel [expr {($row_right - $row_left - $row_width) / ([llength $row] + 2)}]
+set x [expr {$row_left + $channel}]
+foreach macro $row index [lsearch -all $row *] {
+    lassign [macro_size $macro R0] width height
+    if {$index == $east_facing} { set x [expr {$x + $channel}] }
+    place_macro_at $macro $x [expr {$core_top - $height}] [expr {$index < $east_facing ? "MY" : "R0"}]
+    set x [expr {[microns [[$macro getBBox] xMax]] + $channel}]
 }
-
-# Fragment table
-# Flat on the east masks, below the event pins that address it, with its pins
-# turned north towards them and its read data going west to the banks.
-set fragment [lindex [macros_of fakeram7_256x32] 0]
-lassign [macro_size $fragment MYR90] fragment_width fragment_height
-place_macro_at $fragment [expr {$core_right - $fragment_width}] [expr {$core_bottom + 2 * $mask_height}] MYR90
+puts [format "Macro row: channels of %.2f um" $channel]
 
 # Pins
-# Events, commands, configuration, clock and test on the north edge, east of
-# the banks, and hits on the south edge, west of the east masks. Both rows lie
-# near the east edge, which faces the die centre.
+# Events, commands, configuration, clock and test on the north edge, over the
+# east mask stack, and hits on the south edge, west of the east masks. Both
+# rows lie near the east edge, which faces the die centre.
 set north_ports [port_names {core_clk core_reset evt_* cmd_* cfg_* scan_en scan_in* scan_out*}]
 set south_ports [port_names {hit_*}]
 set pin_pitch 0.24

@@ -37,3 +37,12 @@ set scan_out_buffer      BUFx2_ASAP7_75t_R
 
 # Placement
 set place_density        0.55
+
+# Routing
+# Share of each layer's tracks kept from the global router for the detailed
+# router. M2 reaches the cell pins and keeps most. M4, the busiest layer over
+# the comparison array, keeps least, because larger shares overflowed there.
+set route_adjustments    {M2 0.20 M3 0.15 M4 0.05 M5 0.10 M6 0.10}
+# Fillers of each threshold flavour, which the placer matches to the
+# implant of the cells beside each gap
+set filler_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

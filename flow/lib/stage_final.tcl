@@ -1,0 +1,29 @@
+# ---------------------------------------------------------------
+# stage_final.tcl  Fill, final database and reports of a level
+# ---------------------------------------------------------------
+
+source flow/lib/read_design.tcl
+source flow/lib/reports.tcl
+source flow/$::env(LEVEL)/setup.tcl
+source flow/$::env(LEVEL)/clock.tcl
+
+read_built_stage $::env(LEVEL_DIR)/5_route.odb
+
+# Fill every gap in the rows, which sign-off needs for the wells. Plain
+# fillers only, since decap cells placed after routing can break spacing to
+# the wires.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Database, layout and netlist, before extraction drops the router's patches
+write_db $::env(LEVEL_DIR)/final.odb
+write_def $::env(LEVEL_DIR)/final.def
+write_verilog -remove_cells $filler_cells $::env(LEVEL_DIR)/final.v
+
+# Reports on extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(LEVEL_DIR)/final.spef
+read_spef $::env(LEVEL_DIR)/final.spef
+report_stage final
+report_corners final

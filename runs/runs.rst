@@ -1,0 +1,46 @@
+=======================
+Hagenia-RCE layout runs
+=======================
+
+1. Runs of rce_partition
+========================
+
+Each row is one run of the partition's layout flow, named by a run number. WNS and TNS are
+setup at the slow corner and hold WNS is given at the slow and the fast corner, in ps, from the
+flow's own reports of the stage reached unless the row names sign-off. Overflow is global
+routing's, in tracks over the capacity left after the detailed router's share. The DRC count is
+the router's violations left. Area is the utilization (cells, taps and macros over the core).
+Runs r01 to r10 have four batch contexts and r11 on six. Records 001 to 005 give the causes and
+fixes.
+
+===  =================================  ===============  =====  ======  ==============  ========  ======  ======
+Run  Change                             Stage reached    WNS    TNS     Hold WNS SS/FF  Overflow  DRC     Area
+===  =================================  ===============  =====  ======  ==============  ========  ======  ======
+r01  Macro clock pins moved to leaves   Tree, no repair  -77.3  -13534  -299.6/-331.0   ..        ..      45.5%
+r02  Macro clock pins left on the tree  Tree, no repair  -53.7  -128.6  -50.0/-30.5     ..        ..      45.6%
+r03  Tree and repair at both corners    Clock tree       +41.9  0       +35.0/+14.8     ..        ..      45.67%
+r04  Layer shares 0.30 to 0.20          Global route     +61.1  0       +48.1/+15.2     48        ..      45.80%
+r05  Layer shares 0.20/0.15/0.05/0.10   Global route     +53.1  0       +48.2/+15.0     0         ..      45.80%
+r06  Macros placed exactly              Detailed route   ..     ..      ..              0         failed  ..
+r07  Macros on tracks, banks turned     Detailed route   ..     ..      ..              ..        1,819   ..
+r08  Vias kept inside pins, trial       Detailed route   ..     ..      ..              0         861     ..
+r09  Upright macro row                  Detailed route   ..     ..      ..              0         1,514   ..
+r10  Pins between M5 tracks             Detailed route   ..     ..      ..              0         2       ..
+r11  Mask stacks 0.5 um apart           Final, sign-off  +58.1  0       +22.7/+4.5      0         0       46.17%
+r12  Input buffers, hold margin 25 ps   Final, sign-off  +68.4  0       +35.5/+14.7     0         0       46.40%
+===  =================================  ===============  =====  ======  ==============  ========  ======  ======
+
+Notes on the rows:
+
+- r01 and r02 give the figures before timing repair, which judge the tree. r02 was a trial that
+  stopped there. r08 was stopped after 8 of its rounds, since it followed r07 round by round.
+- r07's global routing figures were not kept.
+- r06 found no access point for 2,791 macro pins and routed nothing.
+- r11 and r12 give sign-off's slack figures (``--only slack,electrical,clocks,placement,
+  macros,grid,routing``). The flow's own figures after routing were +43.2 ps setup and +30.2
+  and +8.5 ps hold for r11, and +49.5 ps setup and +45.3 and +18.2 ps hold for r12.
+- In r11 and r12, global routing left 5 tracks on 5 edges within the detailed router's share,
+  and no edge over the tracks that exist.
+- r12 passed every layout, timing and deck check of two whole sign-off runs, with the same
+  slack figures, no DRC violation and 0.87% of IR drop. Its misses are the bench's mutant score
+  and, in the second run, a bench that no longer builds for gate-level simulation (record 005).
