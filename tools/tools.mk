@@ -79,3 +79,11 @@ endef
 # on a netlist with the kit's cell models, whose timing is left out
 sim_rtl     = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) > $(3) 2>&1
 sim_netlist = $(SIM_TOOL) sim -nospecify -f $(1) --top $(2) --seed 1 --threads $(THREADS) > $(3) 2>&1
+
+# Presence of the four tools, checked before a CI run
+TOOL_COMMANDS := $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
+.PHONY: check-tools
+check-tools:
+	@for command in $(TOOL_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
