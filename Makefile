@@ -284,6 +284,31 @@ bench:
 # rce_top
 # ---------------------------------------------------------------
 -include flow/rce_top/rce_top.mk
+include scripts/checks.mk
+
+# ---------------------------------------------------------------
+# CI
+# ---------------------------------------------------------------
+# Each step runs even after a failed one, and the last line counts them.
+CI_STEPS := check-tools ci-function ci-partition ci-equiv ci-early ci-early-top
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step: PASS"; \
+	  else failed=$$((failed + 1)); echo "=== $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The bench, its mutants and the design description, on the top whose bench
+# also stands for the partitions
+.PHONY: ci-function
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) \
+	  --out $(BUILD)/ci/function_top
 
 .PHONY: clean
 clean:
