@@ -132,6 +132,132 @@ module rce_tb;
   );
 
   // ---------------------------------------------------------------
+  // Helpers on their arguments alone
+  // ---------------------------------------------------------------
+  typedef struct packed {
+    logic        write;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] compare;
+    logic [1:0]  response;
+    logic        check_response;
+    logic [3:0]  strobe;
+    logic        split;
+    logic        model_check;
+    logic [31:0] id;
+  } axi_op_t;
+
+  // Static methods of a class stay out of line, which keeps the code
+  // generated for the runs small and each helper in one place
+  class bench_library;
+
+    static function string alert_text(logic [63:0] word);
+      /* verilator no_inline_task */
+      return $sformatf("{tag %08h rule %0d id %0d code %0d context %0d}",
+                       word[63:32], word[31:22], word[21:14], word[13:7], word[6:0]);
+    endfunction
+
+    static function axi_op_t make_op(logic write, logic [15:0] address, logic [31:0] data,
+                                       logic [31:0] compare, logic [1:0] response, logic check_response,
+                                       logic [3:0] strobe, logic split, logic model_check, int id);
+      /* verilator no_inline_task */
+      axi_op_t op;
+      op.model_check    = model_check;
+      op.write          = write;
+      op.address        = address;
+      op.data           = data;
+      op.compare        = compare;
+      op.response       = response;
+      op.check_response = check_response;
+      op.strobe         = strobe;
+      op.split          = split;
+      op.id             = 32'(id);
+      return op;
+    endfunction
+
+    static function logic [1:0] response_for(logic write, logic [15:0] address, logic in_reset);
+      /* verilator no_inline_task */
+      logic [15:0] a;
+      logic        mapped;
+      logic        read_only;
+      a = address & 16'hFFFC;
+      if (a == ADDR_STATUS)
+        return OKAY;
+      if (in_reset)
+        return SLVERR;
+      mapped    = (a <= ADDR_INFO) || (a >= 16'h1000 && a <= 16'h1FFC) || (a >= 16'h2000 && a <= 16'h21FC) ||
+                  (a >= 16'h4000 && a <= 16'h4FFC) || (a >= 16'h8000);
+      read_only = (a >= ADDR_EVENT_COUNT && a <= ADDR_INFO) || (a >= 16'h2000 && a <= 16'h21FC);
+      if (!mapped)
+        return DECERR;
+      if (write && read_only)
+        return SLVERR;
+      return OKAY;
+    endfunction
+
+    static function logic entry_hits(logic [31:0] entry, logic [15:0] offset);
+      /* verilator no_inline_task */
+      int index;
+      index = int'(offset) >> int'(entry[19:16]);
+      return entry[31] && index < 16 && entry[index];
+    endfunction
+
+    static function int rule_outcome(int rule, logic [31:0] action, logic [255:0] mask,
+                                       logic [1023:0] vector, logic [1023:0] maybe);
+      /* verilator no_inline_task */
+      logic [255:0] sure;
+      logic [255:0] possible;
+      int           partition;
+      if (!action[31] || mask == 0)
+        return 0;
+      partition = (rule >> 2) & 3;
+      sure      = vector[256 * partition +: 256];
+      possible  = sure | maybe[256 * partition +: 256];
+      if ((mask & ~sure) == 0)
+        return 1;
+      if ((mask & ~possible) == 0)
+        return 2;
+      return 0;
+    endfunction
+
+    static function logic [63:0] alert_word(logic [31:0] flow_tag, int rule, logic [31:0] action,
+                                               int context_id);
+      /* verilator no_inline_task */
+      return {flow_tag, 10'(rule), action[7:0], action[14:8], 7'(context_id)};
+    endfunction
+
+    static function logic [16:0] window_offset(logic [31:0] entry, logic [31:0] seed);
+      /* verilator no_inline_task */
+      int shift;
+      int index;
+      shift = int'(entry[19:16]);
+      for (int i = 0; i < 16; i++) begin
+        index = (int'(seed[3:0]) + i) % 16;
+        if (entry[index] && (index << shift) < 65536)
+          return {1'b1, 16'((index << shift) + (int'(seed[31:8]) % (1 << shift)))};
+      end
+      return 17'h0;
+    endfunction
+
+    static function logic [255:0] bits(int a, int b, int c, int d);
+      /* verilator no_inline_task */
+      logic [255:0] mask;
+      mask = '0;
+      mask[a] = 1'b1;
+      if (b >= 0) mask[b] = 1'b1;
+      if (c >= 0) mask[c] = 1'b1;
+      if (d >= 0) mask[d] = 1'b1;
+      return mask;
+    endfunction
+
+    static function int rule_number(int row, int partition, int macro);
+      /* verilator no_inline_task */
+      return 16 * row + 4 * partition + macro;
+    endfunction
+
+  endclass
+
+  // ---------------------------------------------------------------
   // Random numbers, errors
   // ---------------------------------------------------------------
   // Own generator, so a run repeats whatever seeds the simulator uses
@@ -170,9 +296,7 @@ module rce_tb;
   endfunction
 
   function automatic string alert_text(logic [63:0] word);
-    /* verilator no_inline_task */
-    return $sformatf("{tag %08h rule %0d id %0d code %0d context %0d}",
-                     word[63:32], word[31:22], word[21:14], word[13:7], word[6:0]);
+    return bench_library::alert_text(word);
   endfunction
 
   // ---------------------------------------------------------------
@@ -378,18 +502,6 @@ module rce_tb;
   // ---------------------------------------------------------------
   // AXI4-Lite master
   // ---------------------------------------------------------------
-  typedef struct packed {
-    logic        write;
-    logic [15:0] address;
-    logic [31:0] data;
-    logic [31:0] compare;
-    logic [1:0]  response;
-    logic        check_response;
-    logic [3:0]  strobe;
-    logic        split;
-    logic        model_check;
-    logic [31:0] id;
-  } axi_op_t;
 
   logic [31:0] model_flow_tag [CONTEXTS];
   logic [31:0] model_flow_tag_previous [CONTEXTS];
@@ -624,24 +736,10 @@ module rce_tb;
     return axi_issued;
   endfunction
 
-  // Functions below that touch only their arguments are kept out of line,
-  // which keeps the generated code of the runs small
   function automatic axi_op_t make_op(logic write, logic [15:0] address, logic [31:0] data,
                                       logic [31:0] compare, logic [1:0] response, logic check_response,
                                       logic [3:0] strobe, logic split, logic model_check, int id);
-    /* verilator no_inline_task */
-    axi_op_t op;
-    op.model_check    = model_check;
-    op.write          = write;
-    op.address        = address;
-    op.data           = data;
-    op.compare        = compare;
-    op.response       = response;
-    op.check_response = check_response;
-    op.strobe         = strobe;
-    op.split          = split;
-    op.id             = 32'(id);
-    return op;
+    return bench_library::make_op(write, address, data, compare, response, check_response, strobe, split, model_check, id);
   endfunction
 
   function automatic int post_write(logic [15:0] address, logic [31:0] data);
@@ -740,23 +838,7 @@ module rce_tb;
   endfunction
 
   function automatic logic [1:0] response_for(logic write, logic [15:0] address, logic in_reset);
-    /* verilator no_inline_task */
-    logic [15:0] a;
-    logic        mapped;
-    logic        read_only;
-    a = address & 16'hFFFC;
-    if (a == ADDR_STATUS)
-      return OKAY;
-    if (in_reset)
-      return SLVERR;
-    mapped    = (a <= ADDR_INFO) || (a >= 16'h1000 && a <= 16'h1FFC) || (a >= 16'h2000 && a <= 16'h21FC) ||
-                (a >= 16'h4000 && a <= 16'h4FFC) || (a >= 16'h8000);
-    read_only = (a >= ADDR_EVENT_COUNT && a <= ADDR_INFO) || (a >= 16'h2000 && a <= 16'h21FC);
-    if (!mapped)
-      return DECERR;
-    if (write && read_only)
-      return SLVERR;
-    return OKAY;
+    return bench_library::response_for(write, address, in_reset);
   endfunction
 
   function automatic void model_read(logic [15:0] address, output logic [31:0] value,
@@ -836,10 +918,7 @@ module rce_tb;
   endfunction
 
   function automatic logic entry_hits(logic [31:0] entry, logic [15:0] offset);
-    /* verilator no_inline_task */
-    int index;
-    index = int'(offset) >> int'(entry[19:16]);
-    return entry[31] && index < 16 && entry[index];
+    return bench_library::entry_hits(entry, offset);
   endfunction
 
   function automatic void scoreboard_event(int context_id, int fragment, logic [15:0] offset);
@@ -865,26 +944,12 @@ module rce_tb;
   // 0 no match, 1 match, 2 match only with the uncertain hits
   function automatic int rule_outcome(int rule, logic [31:0] action, logic [255:0] mask,
                                       logic [1023:0] vector, logic [1023:0] maybe);
-    /* verilator no_inline_task */
-    logic [255:0] sure;
-    logic [255:0] possible;
-    int           partition;
-    if (!action[31] || mask == 0)
-      return 0;
-    partition = (rule >> 2) & 3;
-    sure      = vector[256 * partition +: 256];
-    possible  = sure | maybe[256 * partition +: 256];
-    if ((mask & ~sure) == 0)
-      return 1;
-    if ((mask & ~possible) == 0)
-      return 2;
-    return 0;
+    return bench_library::rule_outcome(rule, action, mask, vector, maybe);
   endfunction
 
   function automatic logic [63:0] alert_word(logic [31:0] flow_tag, int rule, logic [31:0] action,
                                              int context_id);
-    /* verilator no_inline_task */
-    return {flow_tag, 10'(rule), action[7:0], action[14:8], 7'(context_id)};
+    return bench_library::alert_word(flow_tag, rule, action, context_id);
   endfunction
 
   function automatic void scoreboard_packet_end(int context_id, logic [31:0] flow_tag);
@@ -1130,16 +1195,7 @@ module rce_tb;
   // An offset in a set window of the entry, chosen by seed; bit 16 clear
   // when no window can hit
   function automatic logic [16:0] window_offset(logic [31:0] entry, logic [31:0] seed);
-    /* verilator no_inline_task */
-    int shift;
-    int index;
-    shift = int'(entry[19:16]);
-    for (int i = 0; i < 16; i++) begin
-      index = (int'(seed[3:0]) + i) % 16;
-      if (entry[index] && (index << shift) < 65536)
-        return {1'b1, 16'((index << shift) + (int'(seed[31:8]) % (1 << shift)))};
-    end
-    return 17'h0;
+    return bench_library::window_offset(entry, seed);
   endfunction
 
   function automatic logic [15:0] miss_offset(int fragment);
@@ -1491,19 +1547,11 @@ module rce_tb;
   endfunction
 
   function automatic logic [255:0] bits(int a, int b = -1, int c = -1, int d = -1);
-    /* verilator no_inline_task */
-    logic [255:0] mask;
-    mask = '0;
-    mask[a] = 1'b1;
-    if (b >= 0) mask[b] = 1'b1;
-    if (c >= 0) mask[c] = 1'b1;
-    if (d >= 0) mask[d] = 1'b1;
-    return mask;
+    return bench_library::bits(a, b, c, d);
   endfunction
 
   function automatic int rule_number(int row, int partition, int macro);
-    /* verilator no_inline_task */
-    return 16 * row + 4 * partition + macro;
+    return bench_library::rule_number(row, partition, macro);
   endfunction
 
   // Random pools of fragments, and rules over them
@@ -1620,7 +1668,7 @@ module rce_tb;
     int     burst_max;
     real    rate;
     real    interval;
-    cycle_limit = 70000;
+    cycle_limit = 400000;
     configure_random(32, 40, 28);
     axi_wait_all();
     sink_mode = 0;
@@ -1685,6 +1733,168 @@ module rce_tb;
     generator_close();
     drain();
     check_counters();
+
+    readback_tables();
+    every_bit_every_slot();
+    last_event_every_bit();
+    quad_less_one();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Workload: tables read back, every vector bit tested
+  // ---------------------------------------------------------------
+  // Two mask rows in all four macros of every partition and fragment
+  // entries with their spare bits, written in mixed order and read back
+  task automatic readback_tables();
+    int rows [2];
+    int rule;
+    int word;
+    int fragment;
+    int written [$];
+    rows = '{13, 50};
+    foreach (rows[r])
+      for (int p = 0; p < 4; p++)
+        for (int m = 0; m < 4; m++)
+          set_action(rule_number(rows[r], p, m), 1'b0, 0, 0);
+
+    // Words of the four macros in a mixed order, with a read of an
+    // earlier word after every third write
+    foreach (rows[r])
+      for (int p = 0; p < 4; p++) begin
+        written.delete();
+        for (int i = 0; i < 32; i++) begin
+          rule = rule_number(rows[r], p, i % 4);
+          word = (5 * (i / 4) + i % 4) % 8;
+          void'(post_write(ADDR_MASK + 16'(32 * rule + 4 * word), random_word()));
+          written.push_back(32 * rule + 4 * word);
+          if (i % 3 == 2)
+            void'(post_read(ADDR_MASK + 16'(written[random_below(written.size())])));
+        end
+        for (int m = 0; m < 4; m++)
+          for (int w = 0; w < 8; w++)
+            void'(post_read(ADDR_MASK + 16'(32 * rule_number(rows[r], p, m) + 4 * w)));
+      end
+
+    for (int p = 0; p < 4; p++) begin
+      written.delete();
+      for (int i = 0; i < 12; i++) begin
+        fragment = 256 * p + random_below(256);
+        void'(post_write(ADDR_FRAGMENT + 16'(4 * fragment), random_word()));
+        written.push_back(fragment);
+        if (i % 2 == 1)
+          void'(post_read(ADDR_FRAGMENT + 16'(4 * written[random_below(written.size())])));
+      end
+      foreach (written[i])
+        void'(post_read(ADDR_FRAGMENT + 16'(4 * written[i])));
+    end
+    axi_wait_all();
+  endtask
+
+  // Rule j of partition p (row j, macro j mod 4) requires local fragments
+  // 4j to 4j + 3 and reports alert ID 64p + j
+  function automatic int quad_rule(int partition, int j);
+    return rule_number(j, partition, j % 4);
+  endfunction
+
+  // Every fragment hits and every step of a batch holds hits in all four
+  // partitions. Full batches whose packets hit every fragment, with the
+  // sink stalled so that the completion queue fills, then a batch of
+  // packets that each hit one quad per partition.
+  task automatic every_bit_every_slot();
+    int everything [$];
+    int some [$];
+    int first;
+    for (int f = 0; f < FRAGMENTS; f++)
+      set_fragment(f, 4, 16'hFFFF);
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 64; j++)
+        set_rule(quad_rule(p, j), bits(4 * j, 4 * j + 1, 4 * j + 2, 4 * j + 3), 64 * p + j, j);
+    axi_wait_all();
+
+    // Events first, then the filler and the packet-ends, so the packets
+    // share one batch
+    for (int b = 0; b < 256; b++)
+      for (int p = 0; p < 4; p++)
+        everything.push_back(256 * p + b);
+    sink_mode = 2;
+    for (int i = 0; i < batch_contexts; i++)
+      foreach (everything[e])
+        send_event(e % LANES, 1 + i, everything[e], hit_offset(everything[e]));
+    send_filler(100);
+    first = int'(packet_sequence);
+    for (int i = 0; i < batch_contexts; i++)
+      send_end(1 + i, 32'hC000_0000 + 32'(i));
+    wait_cycles(800);
+    sink_mode    = 1;
+    sink_percent = 50;
+    drain();
+    check_batched(first, first + batch_contexts - 1);
+
+    sink_mode = 0;
+    for (int i = 0; i < batch_contexts; i++)
+      for (int q = 0; q < 4; q++)
+        for (int p = 0; p < 4; p++) begin
+          some.push_back(256 * p + 4 * ((11 * i + 7 * p) % 64) + q);
+          send_event(p, 10 + i, some[$], hit_offset(some[$]));
+        end
+    send_filler(100);
+    first = int'(packet_sequence);
+    for (int i = 0; i < batch_contexts; i++)
+      send_end(10 + i, 32'hC100_0000 + 32'(i));
+    drain();
+    check_batched(first, first + batch_contexts - 1);
+  endtask
+
+  // The last event of a packet in the packet-end's cycle, on each lane
+  // for its own partition, with the test engine idle, for every local
+  // fragment. The quad's other three events come before.
+  task automatic last_event_every_bit();
+    int     context_id;
+    int     errors_before;
+    longint engine_free;
+    sink_mode     = 0;
+    errors_before = error_count;
+    engine_free   = 0;
+    for (int f = 0; f < 256; f++) begin
+      context_id = 20 + f % 100;
+      for (int q = 0; q < 4; q++)
+        if (4 * (f / 4) + q != f)
+          for (int p = 0; p < 4; p++)
+            send_event(p, context_id, 256 * p + 4 * (f / 4) + q, hit_offset(256 * p + 4 * (f / 4) + q));
+      wait_stimulus();
+      while (cycle < engine_free)
+        @(tick);
+      send_end(context_id, 32'hC200_0000 + 32'(f), 1'b0);
+      for (int p = 0; p < 4; p++)
+        send_event(p, context_id, 256 * p + f, hit_offset(256 * p + f), 0, 1);
+      wait_stimulus();
+      for (int p = 0; p < 4; p++)
+        if (lane_accept_edge[p] != end_accept_edge)
+          fail($sformatf("last event of fragment %0d on lane %0d taken at edge %0d, packet-end at %0d", f, p,
+                         lane_accept_edge[p], end_accept_edge));
+      // One context takes 65 cycles of the test engine after its load
+      engine_free = end_accept_edge + 80;
+      drain(400, 0);
+      if (error_count != errors_before)
+        break;
+    end
+    wait_cycles(100);
+  endtask
+
+  // Packets with three fragments of a quad, for every left-out fragment,
+  // so no quad rule matches
+  task automatic quad_less_one();
+    int context_id;
+    for (int f = 0; f < 256; f++) begin
+      context_id = 20 + f % 100;
+      for (int q = 0; q < 4; q++)
+        if (4 * (f / 4) + q != f)
+          for (int p = 0; p < 4; p++)
+            send_event(p, context_id, 256 * p + 4 * (f / 4) + q, hit_offset(256 * p + 4 * (f / 4) + q));
+      send_end(context_id, 32'hC300_0000 + 32'(f));
+    end
+    drain();
   endtask
 
   // ---------------------------------------------------------------
@@ -2409,7 +2619,7 @@ module rce_tb;
     int rule;
     int k;
     longint start;
-    cycle_limit = 60000;
+    cycle_limit = 400000;
     for (int p = 0; p < 4; p++) begin
       common.push_back(256 * p + 1);
       set_fragment(256 * p + 1, 4, 16'hFFFF);
@@ -2479,6 +2689,69 @@ module rce_tb;
       drain();
     end
     check_counters();
+
+    every_rule_every_macro();
+    check_counters();
+  endtask
+
+  // Rule (k, p, m) requires quad (k + 16m) mod 64 of partition p, so every
+  // macro holds every mask bit once, and reports alert ID R mod 256. A full
+  // batch of packets that hit every fragment fills all 96 bits of every
+  // step word through a stalled sink, then a batch of packets with four
+  // quads each, then packets with three fragments of a quad.
+  function automatic int quad_of(int rule);
+    return ((rule >> 4) + 16 * (rule & 3)) % 64;
+  endfunction
+
+  task automatic every_rule_every_macro();
+    int everything [$];
+    int some [$];
+    int context_id;
+    int quad;
+    for (int f = 0; f < FRAGMENTS; f++)
+      set_fragment(f, 4, 16'hFFFF);
+    for (int r = 0; r < RULES; r++) begin
+      quad = quad_of(r);
+      set_rule(r, bits(4 * quad, 4 * quad + 1, 4 * quad + 2, 4 * quad + 3), r % 256, r >> 4);
+    end
+    axi_wait_all();
+
+    for (int b = 0; b < 256; b++)
+      for (int p = 0; p < 4; p++)
+        everything.push_back(256 * p + b);
+    sink_mode = 2;
+    for (int i = 0; i < batch_contexts; i++)
+      foreach (everything[e])
+        send_event(e % LANES, 1 + i, everything[e], hit_offset(everything[e]));
+    send_filler(100);
+    for (int i = 0; i < batch_contexts; i++)
+      send_end(1 + i, 32'hD000_0000 + 32'(i));
+    wait_cycles(800);
+    sink_mode    = 1;
+    sink_percent = 50;
+    drain();
+
+    sink_mode = 0;
+    for (int i = 0; i < batch_contexts; i++)
+      for (int q = 0; q < 4; q++)
+        for (int p = 0; p < 4; p++) begin
+          some.push_back(256 * p + 4 * ((11 * i + 7 * p) % 64) + q);
+          send_event(p, 10 + i, some[$], hit_offset(some[$]));
+        end
+    send_filler(100);
+    for (int i = 0; i < batch_contexts; i++)
+      send_end(10 + i, 32'hD100_0000 + 32'(i));
+    drain();
+
+    for (int f = 0; f < 256; f++) begin
+      context_id = 20 + f % 100;
+      for (int q = 0; q < 4; q++)
+        if (4 * (f / 4) + q != f)
+          for (int p = 0; p < 4; p++)
+            send_event(p, context_id, 256 * p + 4 * (f / 4) + q, hit_offset(256 * p + 4 * (f / 4) + q));
+      send_end(context_id, 32'hD200_0000 + 32'(f));
+    end
+    drain();
   endtask
 
   // ---------------------------------------------------------------
