@@ -19,15 +19,15 @@ DR-1   high      Event E of context 5 and its packet-end   A generation rule. Th
                  P are accepted in one cycle. A pending    waits only for the events accepted    and full-queue cases, on
                  flag per context holds E in its lane      up to its own cycle, and only later   generation bits) and bench
                  register while P waits for E to leave,    events are held. The RTL marks them   runs latency,
-                 so both wait for ever. Setting the flag   with closing flags on lane and queue  context_reuse and
-                 a cycle later lets the next packet's      entries and held flags on lane        model_cases
+                 so both wait for ever. Setting the flag   with closing flags on lane and queue  reuse and
+                 a cycle later lets the next packet's      entries and held flags on lane        cases
                  event into the ending packet instead.     entries.
-DR-2   high      After a full batch with hits, a batch of  Slot-valid flags in each partition,   Bench run batch_sizes (a
+DR-2   high      After a full batch with hits, a batch of  Slot-valid flags in each partition,   Bench run short_batch (a
                  one loads slot 0 only. Slots 1 to 3       cleared by reset and by the first     one-context batch after a
                  still hold old vectors and give false or  load of a batch, set by each load,    full batch with hits, and
                  repeated alerts, and after reset they     and gating the comparators. The       straight after reset) and
                  hold power-up values.                     header carries the slot count.        the pipeline model
-DR-3   high      The action words of rules 0 to 3 are      Read-modify-write in two encoder      Bench run action_rmw (the
+DR-3   high      The action words of rules 0 to 3 are      Read-modify-write in two encoder      Bench run action_row (the
                  written in turn. Each 32-bit write        cycles, with the macro's read latch   four words of one row, then
                  drives all 128 bits of the row, so only   as the 128-bit holding register and   traffic that hits all four
                  the word of rule 3 survives.              picks stopped in both cycles, so its  rules)
@@ -65,7 +65,7 @@ DR-8   high      The sustained workload with uniformly     The target is measure
                  finite queue depth reaches 100%.          uniformly random rate is reported
                                                            for information in the Hagenia-RCE
                                                            interface, section 6.
-DR-9   high      The matcher reuses context 5 right after  The Hagenia-RCE interface, section    Bench run context_reuse
+DR-9   high      The matcher reuses context 5 right after  The Hagenia-RCE interface, section    Bench run reuse
                  its packet-end. Its first event waits in  6, states the reuse distance for      (reuse in the cycle after
                  the lane register for up to two batch     full rate against the distance that   the packet-end, alerts
                  intervals, and the lane passes nothing    rotation over 128 contexts gives. A   checked, event rate
@@ -105,7 +105,7 @@ DR-15  medium    The synchronous bridge had no allowance   A maximum skew of 20 
                                                            enough to be seen exactly once, so
                                                            every crossing path is one core
                                                            cycle.
-DR-16  high      Context 5 ends twice in quick             The flow tag is written when the      Bench run context_reuse (a
+DR-16  high      Context 5 ends twice in quick             The flow tag is written when the      Bench run reuse (a
                  succession. The second packet-end waits   packet-end is released from its       second packet-end of the
                  in the input register while the first is  input register to the pending queue   context while the first is
                  pending, but its flow tag was written at  or the sequencer, not at acceptance.  pending) and a unit test
