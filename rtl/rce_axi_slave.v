@@ -103,6 +103,11 @@ wire       synchronized_next;
 wire       has_write_address_next;
 wire       has_write_data_next;
 wire       has_read_address_next;
+wire       bvalid_next;
+wire       rvalid_next;
+wire       read_busy_next;
+wire       write_busy_next;
+wire       read_turn_next;
 wire [1:0] mapped_response;
 wire [2:0] status_set;
 
@@ -121,6 +126,15 @@ assign synchronized_next      = synchronized | ~core_busy;
 assign has_write_address_next = (has_write_address & ~write_finish) | (s_axi_awvalid & s_axi_awready);
 assign has_write_data_next    = (has_write_data & ~write_finish) | (s_axi_wvalid & s_axi_wready);
 assign has_read_address_next  = (has_read_address & ~read_finish) | (s_axi_arvalid & s_axi_arready);
+assign bvalid_next            = write_finish | (s_axi_bvalid & ~s_axi_bready);
+assign rvalid_next            = read_finish | (s_axi_rvalid & ~s_axi_rready);
+
+// One access at a time, from its first transfer to its response transfer.
+// The readies are registered, so the read channel opens only after a cycle
+// with a read offered alone, and a write offered with it goes first.
+assign read_busy_next  = has_read_address_next | rvalid_next;
+assign write_busy_next = has_write_address_next | has_write_data_next | bvalid_next;
+assign read_turn_next  = ~write_busy_next & s_axi_arvalid & ~s_axi_awvalid & ~s_axi_wvalid;
 
 assign mapped_response = (core_response == RESPONSE_OKAY)   ? AXI_OKAY :
                          (core_response == RESPONSE_DECODE) ? AXI_DECERR : AXI_SLVERR;
@@ -151,9 +165,9 @@ always @(posedge clk) begin
         has_write_address <= has_write_address_next;
         has_write_data    <= has_write_data_next;
         has_read_address  <= has_read_address_next;
-        s_axi_awready     <= synchronized_next & ~has_write_address_next;
-        s_axi_wready      <= synchronized_next & ~has_write_data_next;
-        s_axi_arready     <= synchronized_next & ~has_read_address_next;
+        s_axi_awready     <= synchronized_next & ~read_busy_next & ~read_turn_next & ~has_write_address_next & ~bvalid_next;
+        s_axi_wready      <= synchronized_next & ~read_busy_next & ~read_turn_next & ~has_write_data_next & ~bvalid_next;
+        s_axi_arready     <= synchronized_next & ~read_busy_next & read_turn_next;
 
         // request to the core side, one AXI cycle long
         axi_request <= 1'b0;

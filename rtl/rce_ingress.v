@@ -113,10 +113,11 @@ reg [QUEUES-1:0]        queue_read_pointer;
 // round-robin pointers
 reg [1:0]               round_robin [0:PARTITIONS-1];
 
-// packet-end input register
+// packet-end pin and input registers
+reg                     end_offered;
+reg [CONTEXT_BITS-1:0]  end_offered_context;
 reg                     end_held;
 reg                     end_fresh;
-reg                     end_second;
 reg                     end_ready_register;
 reg [CONTEXT_BITS-1:0]  end_context_register;
 reg [31:0]              end_flow_tag_register;
@@ -146,13 +147,6 @@ always @(posedge clk) begin
     end
     load_seen_context <= load_context;
 end
-
-// While the packet-end register holds a second packet-end of the loaded
-// context, only the events of that second packet are released. The events
-// that arrived after it stay held for its own load.
-wire load_second;
-
-assign load_second = end_held & ~end_fresh & end_second & (end_context_register == load_seen_context);
 
 // ===============================================================
 // Lane heads
@@ -213,7 +207,7 @@ end
 // the load of a context releases its held events
 always @* begin
     for (i = 0; i < LANE_ENTRIES; i = i + 1) begin
-        lane_release[i] = load_seen & (lane_context[i] == load_seen_context) & (lane_closing_now[i] | ~load_second);
+        lane_release[i] = load_seen & (lane_context[i] == load_seen_context);
     end
 end
 
@@ -271,23 +265,28 @@ end
 // ===============================================================
 
 // The packet-end leaves once every event of its packet has left the lane
-// registers and steering queues (closing flags, set in its first cycle).
-// Its flow tag is written as it leaves, so a second packet-end held here
-// can't overwrite the tag of the first before that batch has read it.
+// registers and steering queues (closing flags, set in its first cycle),
+// and its flow tag is written as it leaves.
 wire closing_remaining;
-wire second_block;
 wire end_leave;
 wire end_bypass;
 wire end_push;
+wire end_offer_known;
+wire end_offer_free;
 wire end_ready_next;
 wire [2:0] pending_pop;
 
 assign closing_remaining = |(lane_closing_now & lane_valid) | |(queue_closing_now & queue_valid);
-assign second_block      = end_fresh ? pending[end_context_register] : end_second;
-assign end_leave         = end_held & ~second_block & ~closing_remaining & (pending_count != 4'd8);
+assign end_leave         = end_held & ~closing_remaining & (pending_count != 4'd8);
 assign end_bypass        = end_leave & (pending_count == 4'd0) & batch_take;
 assign end_push          = end_leave & ~end_bypass;
-assign end_ready_next    = enable & ~end_ready_register & (~end_held | end_leave);
+
+// A packet-end of a pending context must not be taken. The pin register
+// shows the offer of the next cycle when it was valid and not taken at the
+// last edge. Otherwise ready rises only while no context can be pending.
+assign end_offer_known   = end_offered & ~end_fresh;
+assign end_offer_free    = end_offer_known ? ~pending[end_offered_context] : (~end_fresh & ~(|pending));
+assign end_ready_next    = enable & ~end_ready_register & (~end_held | end_leave) & end_offer_free;
 
 // batch offer: the queue head, or the packet-end itself when the queue is empty
 always @* begin
@@ -331,9 +330,9 @@ always @(posedge clk) begin
         for (p = 0; p < PARTITIONS; p = p + 1) begin
             round_robin[p] <= 2'd0;
         end
+        end_offered         <= 1'b0;
         end_held            <= 1'b0;
         end_fresh           <= 1'b0;
-        end_second          <= 1'b0;
         end_ready_register  <= 1'b0;
         pending             <= {CONTEXTS{1'b0}};
         pending_head        <= 3'd0;
@@ -394,27 +393,21 @@ always @(posedge clk) begin
             end
         end
 
-        // packet-end register
+        // packet-end registers
+        end_offered        <= end_valid;
         end_ready_register <= end_ready_next;
         end_fresh          <= end_valid & end_ready_register;
         if (end_valid && end_ready_register) begin
-            end_held   <= 1'b1;
-            end_second <= 1'b0;
+            end_held <= 1'b1;
         end else if (end_leave) begin
-            end_held   <= 1'b0;
-        end
-        if (end_fresh) begin
-            end_second <= pending[end_context_register] & ~(load_seen & (load_seen_context == end_context_register));
-        end else if (load_seen && load_seen_context == end_context_register) begin
-            end_second <= 1'b0;
+            end_held <= 1'b0;
         end
 
-        // A second packet-end waiting in the register takes the pending flag
-        // over from the load of the first.
+        // pending from acceptance to load
         for (i = 0; i < CONTEXTS; i = i + 1) begin
             if (end_fresh && end_context_register == i[CONTEXT_BITS-1:0]) begin
                 pending[i] <= 1'b1;
-            end else if (load_seen && load_seen_context == i[CONTEXT_BITS-1:0] && !load_second) begin
+            end else if (load_seen && load_seen_context == i[CONTEXT_BITS-1:0]) begin
                 pending[i] <= 1'b0;
             end
         end
@@ -444,6 +437,7 @@ always @(posedge clk) begin
         end
     end
 
+    end_offered_context <= end_context;
     if (end_valid && end_ready_register) begin
         end_context_register  <= end_context;
         end_flow_tag_register <= end_flow_tag;

@@ -132,20 +132,24 @@ localparam integer TAG_SET     = 32 * BATCH_CONTEXTS;
 // Resets
 // ===============================================================
 wire core_reset;
+wire core_ports_open;
 wire axi_reset;
+wire axi_ports_open;
 
 rce_reset_sync u_core_reset_sync (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .reset_out (core_reset)
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .reset_out  (core_reset),
+    .ports_open (core_ports_open)
 );
 
 rce_reset_sync u_axi_reset_sync (
-    .clk       (axi_clk),
-    .rst_n     (axi_rst_n),
-    .test_mode (test_mode),
-    .reset_out (axi_reset)
+    .clk        (axi_clk),
+    .rst_n      (axi_rst_n),
+    .test_mode  (test_mode),
+    .reset_out  (axi_reset),
+    .ports_open (axi_ports_open)
 );
 
 // ===============================================================
@@ -647,18 +651,19 @@ rce_alert_queue u_alert_queue (
 // ===============================================================
 
 // Ready and valid outputs drop as soon as their domain's reset is
-// asserted, so no transfer completes at or after that edge.
-assign evt0_ready    = evt_ready_register[0] & core_rst_n;
-assign evt1_ready    = evt_ready_register[1] & core_rst_n;
-assign evt2_ready    = evt_ready_register[2] & core_rst_n;
-assign evt3_ready    = evt_ready_register[3] & core_rst_n;
-assign end_ready     = end_ready_register & core_rst_n;
-assign alert_valid   = alert_valid_register & core_rst_n;
-assign s_axi_awready = axi_awready_register & axi_rst_n;
-assign s_axi_wready  = axi_wready_register & axi_rst_n;
-assign s_axi_arready = axi_arready_register & axi_rst_n;
-assign s_axi_bvalid  = axi_bvalid_register & axi_rst_n;
-assign s_axi_rvalid  = axi_rvalid_register & axi_rst_n;
+// asserted, so no transfer completes at or after that edge. The flop from
+// the synchronizer keeps them low until the internal reset has ended.
+assign evt0_ready    = evt_ready_register[0] & core_rst_n & core_ports_open;
+assign evt1_ready    = evt_ready_register[1] & core_rst_n & core_ports_open;
+assign evt2_ready    = evt_ready_register[2] & core_rst_n & core_ports_open;
+assign evt3_ready    = evt_ready_register[3] & core_rst_n & core_ports_open;
+assign end_ready     = end_ready_register & core_rst_n & core_ports_open;
+assign alert_valid   = alert_valid_register & core_rst_n & core_ports_open;
+assign s_axi_awready = axi_awready_register & axi_rst_n & axi_ports_open;
+assign s_axi_wready  = axi_wready_register & axi_rst_n & axi_ports_open;
+assign s_axi_arready = axi_arready_register & axi_rst_n & axi_ports_open;
+assign s_axi_bvalid  = axi_bvalid_register & axi_rst_n & axi_ports_open;
+assign s_axi_rvalid  = axi_rvalid_register & axi_rst_n & axi_ports_open;
 
 // The top's own chains (bits 15:0) are stitched by the flow, and the
 // partition chains pass straight through.
