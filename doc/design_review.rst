@@ -6,7 +6,8 @@ The design plan was reviewed before any design work, against the requirements, b
 had no part in it and read only the requirements and the plan. Each finding is shown by a failing
 case, and each was fixed in the plan, which the Hagenia-RCE specification now carries. DR-13 to
 DR-15 were found later by reading the plan and were fixed in the same way. DR-16 was found while
-the south strip was integrated with the north strip, and was fixed in the RTL. Later work that
+the south strip was integrated with the north strip, and DR-17 by the bench's reset runs. Both
+were fixed in the RTL. Later work that
 changes the architecture gets the same review.
 
 The findings are listed below. Bench runs are runs of the top-level testbench, and the message
@@ -46,13 +47,13 @@ DR-5   high      With ``alert_ready`` low and 62 alerts    The encoder picks onl
                                                            room for every alert already picked.
                  is lost, and its ID is already set in
                  the bitmap.
-DR-6   high      ``core_rst_n`` falls mid-cycle with       Each ready and valid output is gated  Bench runs reset_core and
-                 ``evt0_valid`` high. The registered       after its port flop by the domain's   reset_axi (assertion
-                 ``evt0_ready`` stays high until the next  asynchronously asserted reset, and    mid-cycle with valid held
-                 edge, where the transfer completes        that path is timed.                   high, and no handshake may
-                 before the synchronous reset drops                                              complete)
-                 ready. ``end_ready``, ``alert_valid``
-                 and the AXI readies behave the same way.
+DR-6   high      ``core_rst_n`` falls mid-cycle with       Each ready and valid output is        Bench runs reset_core and
+                 ``evt0_valid`` high. The registered       gated after its port flop by the      reset_axi (assertion
+                 ``evt0_ready`` stays high until the next  domain's asynchronously asserted      mid-cycle with valid held
+                 edge, where the transfer completes        reset and by a synchronizer flop      high, and no handshake may
+                 before the synchronous reset drops        that opens the ports only once the    complete)
+                 ready. ``end_ready``, ``alert_valid``     internal reset has ended. The
+                 and the AXI readies behave the same way.  reset path is timed.
 DR-7   high      An AXI reset pulse arrives during a       After an AXI reset,                   Bench run reset_axi (AXI
                  mask-row read. The core access finishes   ``s_axi_awready`` and                 reset during a mask-row
                  after the AXI side has left reset, and    ``s_axi_arready`` stay low until the  read, then a read in the
@@ -107,10 +108,18 @@ DR-15  medium    The synchronous bridge had no allowance   A maximum skew of 20 
                                                            cycle.
 DR-16  high      Context 5 ends twice in quick             The flow tag is written when the      Bench run reuse (a
                  succession. The second packet-end waits   packet-end is released from its       second packet-end of the
-                 in the input register while the first is  input register to the pending queue   context while the first is
-                 pending, but its flow tag was written at  or the sequencer, not at acceptance.  pending) and a unit test
-                 acceptance. It could overwrite the first
-                 packet's tag before the first batch's
-                 header read it, so the first packet's
-                 alerts carried the second tag.
+                 in the input register while the first is  input register to the pending         context while the first is
+                 pending, but its flow tag was written at  queue or the sequencer. A second      pending) and a unit test
+                 acceptance. It could overwrite the first  packet-end of a pending context is
+                 packet's tag before the first batch's     now refused until the first one's
+                 header read it, so the first packet's     load, as the ordering rules
+                 alerts carried the second tag.            require.
+DR-17  high      A ``core_rst_n`` pulse of one cycle.      A fifth synchronizer flop, cleared    Bench runs reset_core and
+                 The port flops are cleared only when      by the raw reset and set at the       reset_axi (pulses of one
+                 the internal reset asserts, two edges     edge after the internal reset ends,   cycle with valid held high)
+                 after the raw reset falls, so the raw     gates every ready and valid port
+                 reset's gate opens again first, and       together with the raw reset.
+                 queued alerts leave and events are
+                 taken and lost while reset is still
+                 in effect. The AXI domain is alike.
 =====  ========  ========================================  ====================================  ============================

@@ -230,9 +230,15 @@ holds:
 * CONTROL.enable is 0,
 * ``end_ready`` was high in the previous cycle, with or without a transfer,
 * the input register holds a packet-end that is not released, because earlier events of its
-  context are still in the lane registers or steering queues, because eight packet-ends are
-  pending (released but not yet loaded), or because an earlier packet-end of its context is not
-  yet loaded.
+  context are still in the lane registers or steering queues, or because eight packet-ends are
+  pending (released but not yet loaded),
+* an earlier packet-end of the offered packet-end's context is accepted and not yet loaded,
+* any packet-end is accepted and not yet loaded, and the packet-end offered now was not already
+  offered two cycles earlier.
+
+The last two conditions are decided on the packet-end registered at the pin, which the sender
+holds unchanged until its transfer. After a transfer ``end_ready`` is therefore low for at least
+two cycles, and at most one packet-end is accepted in three cycles.
 
 
 5. Alerts
@@ -299,7 +305,7 @@ Events per partition  1 per cycle           Sustained while no lane is held by a
 Events on four lanes  4 per cycle           Each cycle's four events go to four different
                                             partitions and every context is reused no sooner
                                             than the load bound below
-Packet-ends           1 per 2 cycles        At most
+Packet-ends           1 per 3 cycles        At most
 Batch interval        64 + B cycles         While packet-ends are pending, without completion
                                             stalls or mask accesses (70 cycles for B = 6)
 Packets tested        B per interval        Each against all 1,024 rules
@@ -335,10 +341,10 @@ rotation, with packet-ends at the batch rate of six per 70 cycles, reuses each c
 ------------
 
 The AXI4-Lite slave runs on ``axi_clk`` and takes one access at a time. A write's address and data
-may arrive in either order or together. The slave holds one write address, one write data word
-and one read address. After a transfer on one of these channels it takes no other on that channel
-until the response of that access is offered, and it starts an access only when no response
-waits for its transfer. Addresses are byte addresses.
+may arrive in either order or together. From the first address or data transfer of an access
+until its response transfer, the slave takes no address or data of another access. A read
+address is taken at the earliest one ``axi_clk`` cycle after it is offered, and only after a cycle
+in which it was offered with no write address or data. Addresses are byte addresses.
 Bits 1:0 are ignored. Every write writes all 32 bits, whatever ``s_axi_wstrb`` holds, and a
 partial strobe is not an error. A write response comes after the write has taken effect in its
 register or memory.
@@ -573,18 +579,19 @@ One partition         Events for one partition from several lanes are taken in r
 Packet-end and event  An event accepted at the same edge as the packet-end of its context
                       belongs to the ending packet.
 Second packet-end     A packet-end of a context whose previous packet-end is accepted but not
-                      yet loaded is accepted and waits in the input register, with
-                      ``end_ready`` low, until that load is issued. Its flow tag is recorded
-                      at its release, after that load, so the earlier packet's alerts carry
-                      the earlier tag. Events of the context accepted after it are held for
-                      its own load.
+                      yet loaded is not accepted, and ``end_ready`` stays low until that load
+                      is issued. Events of the context accepted meanwhile are held until that
+                      load and belong to the later packet. The later packet-end's flow tag
+                      is recorded at its release, after that load, so the earlier packet's
+                      alerts carry the earlier tag.
 Pending context       An event of a context whose packet-end is accepted but not yet loaded is
                       accepted and held in its lane register until the load is issued. The
                       lane stalls meanwhile, and the other lanes go on.
-Read and write        When the slave holds a write's address and data and a read address in
-                      the same cycle, the write goes first. Otherwise the access that is
-                      complete first goes first. The other waits for the first one's
-                      response transfer.
+Read and write        When a read address and a write address or write data are offered in
+                      the same cycle to an idle slave, the write goes first. Otherwise the
+                      access whose first transfer comes first goes first. No address or data
+                      of the other is taken until the first one's response transfer has
+                      completed.
 CONTROL.enable        Against events and packet-ends offered while the write is in flight the
                       order is free. From the write response on, the readies follow the new
                       value.

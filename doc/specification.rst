@@ -132,10 +132,8 @@ Same cycle     An event accepted in the same cycle as its context's packet-end, 
 After the end  An event of a context whose packet-end is accepted but whose load is not yet
                issued belongs to the next packet. It carries the new generation and is held
                in its lane register until the load is issued.
-Second end     A second packet-end of such a context is accepted into the input register and
-               waits there, with ``end_ready`` low, until the first one's load is issued. That
-               load releases only the events of the second packet. The events accepted after
-               the second packet-end stay held for its own load.
+Second end     A second packet-end of such a context is not accepted. ``end_ready`` stays low
+               until the first one's load is issued.
 Load order     A load reads the vector after every earlier hit of its context is written.
                Loads travel on the partition's ordered beat sequence with the events. The
                partition orders a load after an event of its own beat.
@@ -151,17 +149,21 @@ follows the packet's last event by one beat at least. The held flag is set when 
 while its context is pending, that is with a packet-end accepted and its load not yet issued. A
 held entry stays in its lane register. The ingress sees each load one cycle after its beat and
 then releases the held events of that context, which therefore reach the partition at least two
-beats after the load. A second packet-end of a pending context is marked as such in the input
-register. The first load then releases only the closing entries, which belong to the second
-packet, and hands the pending flag on to the second packet-end.
+beats after the load.
 
-``end_ready`` is low in the cycle after every cycle in which it was high, so the ingress accepts
-at most one packet-end in two cycles. A packet-end with no entry of its context left in the lanes
-and queues is released in its first cycle, straight to the sequencer when the pending queue is
-empty. Its flow tag is written into the flow tag table at release, not at acceptance, so a second
-packet-end waiting in the input register can't overwrite the first one's tag before the first
-batch's header has read it. Tag writes therefore come at most every other cycle as well, and the
-completion unit reads the headers' tags in the free cycles (section 7). A held event stops its
+The packet-end pins are also registered in every cycle, and ``end_ready`` is computed from that
+pin register, so a packet-end of a pending context is never accepted. The registered packet-end
+is still offered in the next cycle when it was valid and not taken at the last edge, and
+``end_ready`` then rises unless its context is pending. Otherwise the offer is not known yet, and
+``end_ready`` rises only while no context is pending and no packet-end was taken at the last
+edge. ``end_ready`` is also low in the cycle after every cycle in which it was high, so the
+ingress accepts at most one packet-end in three cycles. A packet-end with no entry of its context
+left in the lanes and queues is released in its first cycle, straight to the sequencer when the
+pending queue is empty. Its flow tag is written into the flow tag table at release. The next
+packet-end of the same context is accepted only after this one's load, so its tag write comes
+after the batch header has been loaded and waits for the header's read of the old tag where
+needed. Tag writes come at most every third cycle, and the completion unit reads the headers'
+tags in the free cycles (section 7). A held event stops its
 lane, and the Hagenia-RCE interface, section 6, states the context reuse distance at which full
 rate is guaranteed.
 
@@ -329,7 +331,10 @@ completion queue depth below 32 and at most about 8 cycles from the sequencer to
 
 The pick-and-clear loop closes in one cycle through a log-depth prefix of the word's bits. Within
 a row the bits are ordered by rule and, within a rule, by slot, so the alerts of a batch come in
-ascending rule number and those of one rule in packet-end order. A header token passes down the
+ascending rule number and those of one rule in packet-end order. Every pick takes one cycle
+whether its alert is sent or dropped, so a batch whose step words have every bit set holds the
+encoder for 64 x 16 x B cycles (6,144 for B = 6), and the next batch's alerts wait behind it.
+A header token passes down the
 encoder pipeline like an alert. At the bitmap check it loads the slot registers with the batch's
 contexts and flow tags and clears the bitmaps, so the last alerts of a batch are checked against
 their own packets. Each slot has one 256-bit reported-ID bitmap behind its own clock gate.
@@ -341,13 +346,16 @@ word and one picked after it the new word. A configuration read takes one encode
 picks stop as well.
 
 The encoder picks only while the free space of the alert queue exceeds the picks still in its
-three stages, counted whether they will be dropped or not. The alert queue holds 66 alerts, in 64
-FIFO rows, the memory's read latch and the output register, so backpressure never loses an alert.
+three stages, counted whether they will be dropped or not. The alert queue holds 67 alerts, in 64
+FIFO rows, the memory's read latch, a prefetch register and the output register, so backpressure
+never loses an alert. The free count leaves out the current cycle's transfer, so it can read one
+low for a cycle but never high.
 
 The alert output register is itself the port register of ``alert_valid`` and ``alert_data``.
 ``alert_ready`` is the one port that is not registered, because a registered ready would either
-repeat an alert or halve the alert rate. It drives the output register's enables and the FIFO's
-read enable through a few gates after its input delay (section 11).
+repeat an alert or halve the alert rate. It drives only the enables of the output and prefetch
+registers, through at most two gates after its input delay (section 11). The FIFO's read side
+runs from registered state.
 
 
 8. Configuration
@@ -361,10 +369,11 @@ completion is held for two core cycles, so exactly one AXI edge sees it. Every c
 plain path of one core cycle, timed with the clock port skew of section 11. The ``axi_clk`` tree
 is balanced to the insertion delay of the ``core_clk`` tree.
 
-The slave takes one access at a time. When it holds a complete write and a read address in the
-same cycle, the write goes first. Decode errors and writes to read-only locations are decided in
-the core, so during a core reset they get SLVERR with STATUS bit 1, like every other access but
-STATUS. Configuration accesses are carried in the partitions' beats, so a partition never
+The slave takes one access at a time, from its first address or data transfer to its response
+transfer. It offers ``s_axi_arready`` only in the cycle after a read address was offered alone, so a
+read offered together with a write goes second. Decode errors and writes to read-only locations are
+decided in the core, so during a core reset they get SLVERR with STATUS bit 1, like every other
+access but STATUS. Configuration accesses are carried in the partitions' beats, so a partition never
 arbitrates. Each target is reached as listed below.
 
 =======================  ==========================================================  ======================
@@ -497,10 +506,13 @@ assertion therefore never reaches the data input of an ordinary flop, where it c
 table write or a request crossing the bridge. All other logic is reset synchronously, so every
 data flop can be an ASAP7 scan flop, which has no asynchronous reset. The memories hold no reset.
 
-The raw reset drives only the synchronizer and the gates after the ready and valid port flops,
-so that no transfer completes at or after the edge where the reset is asserted. That path is
-timed. The partitions take ``core_reset`` registered once more in the top and once at their
-pins. With ``test_mode`` at 1 the internal resets follow the raw ports, so scan controls them.
+The raw reset drives only the synchronizer and the gates after the ready and valid port flops, so
+that no transfer completes at or after the edge where the reset is asserted. That path is timed. A
+fifth flop of the synchronizer, cleared by the raw reset, feeds the same gates. It is set again at
+the edge after the internal reset has ended, so a pulse that is over before the internal reset
+reaches the port flops can't let their old values through. The partitions take ``core_reset``
+registered once more in the top and once at their pins. With ``test_mode`` at 1 the internal resets
+follow the raw ports, so scan controls them.
 
 A core reset alone clears the core's pipelines, queues, flags, bitmaps and FIFO pointers and keeps
 the tables, while the AXI slave runs on. An AXI reset alone clears the AXI slave while the
@@ -700,7 +712,6 @@ Writing the models forced the decisions below.
 * An empty pending queue is bypassed only when the sequencer can issue the load in that cycle.
 
 The ordering model describes the rule with a generation bit for each context. The RTL implements
-the same rule with the closing and held flags of section 4, and it accepts a second packet-end of
-a pending context into its input register, which the model does not allow. The model was not
-rerun on the flag mechanism, so the flags, the second packet-end and the flow tag write at
-release are covered by the testbench only.
+the same rule with the closing and held flags of section 4, and like the model it refuses a second
+packet-end of a pending context. The model was not rerun on the flag mechanism, so the flags and
+the flow tag write at release are covered by the testbench only.

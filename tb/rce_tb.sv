@@ -1437,6 +1437,13 @@ module rce_tb;
     wait_cycles(extra);
   endtask
 
+  // The encoder takes one hit per cycle, sent or dropped, so a batch whose
+  // step words have every bit set holds back the next batch's alerts for
+  // 64 x 16 x BATCH_CONTEXTS cycles (specification, section 7).
+  function automatic int batch_drop_cycles();
+    return 64 * 16 * batch_contexts + 500;
+  endfunction
+
   function automatic void report_missing();
     int shown;
     shown = 0;
@@ -2729,7 +2736,7 @@ module rce_tb;
     wait_cycles(800);
     sink_mode    = 1;
     sink_percent = 50;
-    drain();
+    drain(batch_drop_cycles());
 
     sink_mode = 0;
     for (int i = 0; i < batch_contexts; i++)
@@ -2741,7 +2748,7 @@ module rce_tb;
     send_filler(100);
     for (int i = 0; i < batch_contexts; i++)
       send_end(10 + i, 32'hD100_0000 + 32'(i));
-    drain();
+    drain(batch_drop_cycles());
 
     for (int f = 0; f < 256; f++) begin
       context_id = 20 + f % 100;
@@ -2751,7 +2758,7 @@ module rce_tb;
             send_event(p, context_id, 256 * p + 4 * (f / 4) + q, hit_offset(256 * p + 4 * (f / 4) + q));
       send_end(context_id, 32'hD200_0000 + 32'(f));
     end
-    drain();
+    drain(batch_drop_cycles());
   endtask
 
   // ---------------------------------------------------------------
