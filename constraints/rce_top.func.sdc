@@ -84,11 +84,9 @@ set_output_delay {*}$core_outside -max 410 [get_ports {alert_valid alert_data*}]
 set_output_delay {*}$core_outside -min 0   [get_ports {alert_valid alert_data*}]
 
 # ---------------------------------------------------------------
-# core_clk: reset and test ports
+# core_clk: test ports
 # ---------------------------------------------------------------
-# The reset is asserted asynchronously. Its port is timed like the other
-# inputs because it also gates the ready and valid outputs.
-set core_test_inputs  {core_rst_n scan_en test_mode}
+set core_test_inputs  {scan_en test_mode}
 set core_test_outputs {}
 
 # Every scan chain but chain 15 (the axi_clk chain) shifts on core_clk,
@@ -116,9 +114,41 @@ set_output_delay {*}$axi_outside -max 900 $axi_outputs
 set_output_delay {*}$axi_outside -min 0   $axi_outputs
 
 # ---------------------------------------------------------------
-# axi_clk: reset and test ports
+# axi_clk: test ports
 # ---------------------------------------------------------------
-set_input_delay  {*}$axi_outside -max 360 [get_ports {axi_rst_n scan_in[15]}]
-set_input_delay  {*}$axi_outside -min 0   [get_ports {axi_rst_n scan_in[15]}]
+set_input_delay  {*}$axi_outside -max 360 [get_ports scan_in[15]]
+set_input_delay  {*}$axi_outside -min 0   [get_ports scan_in[15]]
 set_output_delay {*}$axi_outside -max 360 [get_ports scan_out[15]]
 set_output_delay {*}$axi_outside -min 0   [get_ports scan_out[15]]
+
+# ---------------------------------------------------------------
+# Scan chains in functional mode
+# ---------------------------------------------------------------
+# The scan flop's SI setup check holds whatever scan_en selects, so the
+# paths from scan_in to the first flop of each chain and from the last flop
+# to scan_out are cut for setup. With scan_en held at 0 the equivalence check
+# proves the netlist equal to the RTL, in which scan_in is unread and
+# scan_out is constant, so no value on these paths reaches a functional
+# register or output. Hold stays timed, and scan shift times these paths at
+# its own period.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   [get_ports scan_out*]
+
+# ---------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------
+# core_rst_n and axi_rst_n are asynchronous inputs, so they have no input
+# delay. Each feeds the asynchronous clears in its synchronizer and, through
+# one AND gate each, its domain's ready and valid outputs. Its assertion
+# must take effect within one period of its domain's clock. The timer takes
+# the output delay off a maximum delay that ends at an output port, so the
+# receiver's share comes out of that period. At the synchronizer the bound
+# keeps its stages within one cycle of each other, and the two stages
+# resolve the release against recovery and removal.
+set core_reset_outputs [get_ports {evt*_ready end_ready alert_valid}]
+set axi_reset_outputs  [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
+set_max_delay 909  -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_core_reset_sync.*/RESETN]
+set_max_delay 909  -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_outputs
+set_max_delay 1818 -ignore_clock_latency -from [get_ports axi_rst_n]  -to [get_pins u_axi_reset_sync.*/RESETN]
+set_max_delay 1818 -ignore_clock_latency -from [get_ports axi_rst_n]  -to $axi_reset_outputs
+set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

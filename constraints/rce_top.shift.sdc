@@ -79,3 +79,12 @@ set_input_delay  {*}$core_outside -max 1000 $core_inputs
 set_input_delay  {*}$core_outside -min 0    $core_inputs
 set_output_delay {*}$core_outside -max 1000 $core_outputs
 set_output_delay {*}$core_outside -min 0    $core_outputs
+
+# ---------------------------------------------------------------
+# Reset synchronizers
+# ---------------------------------------------------------------
+# In shift test_mode hands the internal resets to the reset ports, so the
+# synchronizers' outputs are not used and the release at their clear pins
+# has no effect. Removal at those pins is cut; recovery stays timed.
+set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}] \
+    -to [get_pins {u_core_reset_sync.*/RESETN u_axi_reset_sync.*/RESETN}]

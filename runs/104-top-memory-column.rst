@@ -1,6 +1,6 @@
-=================================================
+==================================================
 104  Top memories upright, and extracted estimates
-=================================================
+==================================================
 
 1. Cause
 ========
@@ -49,19 +49,20 @@ of ``core_clk`` then held within 10 ps from the clock stage to the routed extrac
 The table gives the stage after detailed routing and extraction, in the flow's own timing, with
 the same netlist.
 
-==================================  ==============  ==============  ================
-Figure                              Turned, south   Upright, west   Upright, west,
-                                                                    extracted rules
-==================================  ==============  ==============  ================
-Router violations                   1,690           0               0
-Setup WNS / TNS at SS, ps           (no parasitics) -109.9 / -4,625 +6.6 / 0
-Hold WNS at SS / FF, ps             (no parasitics) -65.0 / -29.2   +58.1 / +22.8
-Mean core_clk arrival, GR / routed  913 / ..        925 / 776       770 / 783
-==================================  ==============  ==============  ================
+==================================  ================  ================  ================
+Figure                              Turned, south     Upright, west     Upright, west,
+                                                                        extracted rules
+==================================  ================  ================  ================
+Router violations                   1,690             0                 0
+Setup WNS / TNS at SS, ps           (no parasitics)   -109.9 / -4,625   +6.6 / 0
+Hold WNS at SS / FF, ps             (no parasitics)   -65.0 / -29.2     +58.1 / +22.8
+Mean core_clk arrival, GR / routed  913 / ..          925 / 776         770 / 783
+==================================  ================  ================  ================
 
-The last column is the flow as it now stands (run t06). This departs from the floorplan of the
+The last column is run t09, the first routed top of the flow as it now stands. This departs from the floorplan of the
 specification, which has the three top memories turned in the south strip so that it stays about
 20 um tall. The rule-action table, 84 um tall upright, cannot stand in a strip between the
 partitions and the die edge, so the change needs the design review that any change of the
 architecture gets. Timing of the routes from the encoder to the column rests on the flow's
 extraction and the memories' typical-only views, and is an estimate.
+

@@ -44,3 +44,44 @@ Notes on the rows:
 - r12 passed every layout, timing and deck check of two whole sign-off runs, with the same
   slack figures, no DRC violation and 0.87% of IR drop. Its misses are the bench's mutant score
   and, in the second run, a bench that no longer builds for gate-level simulation (record 005).
+
+2. Runs of rce_top
+==================
+
+Each row is one run of the top's layout flow, with the partition's abstract and timing views
+(stand-in views in t01), in the same units as the partition's table. Area is the utilization of
+the top's core by cells, taps, memories and partitions. Runs t07 and t08 were trials from the
+same netlist as t06. Records 101 to 105 give the causes and fixes.
+
+===  =================================  ===============  ======  =======  ==============  ========  =====  ======
+Run  Change                             Stage reached    WNS     TNS      Hold WNS SS/FF  Overflow  DRC    Area
+===  =================================  ===============  ======  =======  ==============  ========  =====  ======
+t01  Stand-in partition views           Placement        -686.1  -411485  -1.5/..         ..        ..     81.18%
+t02  Asynchronous resets, scan cuts     Placement        -717.8  -338714  +24.2/..        ..        ..     81.33%
+t03  Restructured RTL                   Placement        -385.8  -22169   +14.2/..        ..        ..     81.28%
+t04  One tree a clock                   Clock tree       -203.7  -10059   -705.4/-430.4   ..        ..     ..
+t05  axi_clk chain                      Global route     +1.7    0        +42.6/+25.0     8,596     ..     81.72%
+t06  North strip 15 um                  Detailed route   -37.4   -437.6   +58.1/+3.9      0         1,690  76.94%
+t07  Memories upright, west, trial      Detailed route   -109.9  -4625    -65.0/-29.2     0         0      76.84%
+t08  Extracted estimates, trial         Detailed route   +13.3   0        +61.9/+22.9     0         0      76.71%
+t09  Flow to GDS                        Final            +6.6    0        +58.1/+22.8     0         0      76.67%
+t10  Output buffers, shift removal cut  Final            +16.1   0        +57.7/+23.2     0         0      76.68%
+t11  Margins 30 ps setup, 40 ps hold    Final            -14.6   -32.6    +27.8/+1.9      0         2      76.90%
+t12  Margins 20 ps setup, 25 ps hold    Final            +19.8   0        +60.1/+23.0     0         0      76.72%
+===  =================================  ===============  ======  =======  ==============  ========  =====  ======
+
+Notes on the rows:
+
+- t01 to t03 give placement without timing repair, since the flow repairs timing from the
+  clock stage on. Hold at placement is the slow corner's, with ideal clocks.
+- t05 gives the clock stage's figures: global routing stopped on its overflow.
+- t06 gives global routing's figures, since extraction refused the routed layout with its
+  violations. t07 to t12 give the figures after routing, on the flow's own extraction.
+- t09 passed sign-off's placement, grid, routing, macro and clock checks and every functional
+  setup and hold check, and failed removal at the synchronizers in scan shift, output buffers
+  at six reset-gated ports and the crossings' reset scheme (record 105). In sign-off t09 read
+  +13.6 ps of setup and +3.0 ps of fast-corner hold, and t10 -6.4 ps and +3.6 ps.
+- t11 and t12 ran on a newer synthesis of the restructured RTL (23,689 cells and 7,138
+  registers, against 23,604 and 7,129 from t03 to t10).
+- t12 read +17.3 ps of setup and +18.8 ps of fast-corner hold in sign-off, and missed hold in
+  scan shift by 19.6 ps and the slew limit at three pins (record 105).

@@ -10,7 +10,7 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 # Folder of the partition's views, from the partition flow
 [vars]
-partition_views = "build/rce_partition"
+partition_views = "build/rce_partition/views"
 
 # ---------------------------------------------------------------
 # Layout
@@ -100,11 +100,21 @@ from   = ["core_rst_n", "axi_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives the internal resets from the ports"
 
+# The AND gates that hold each ready and valid output low in reset lead to
+# ports, where no register on the die samples them, so they are no crossing.
+# The constraints bound them to one period of their domain's clock.
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "asserted asynchronously at the ports and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_partition*.scan_in"]
+modes  = ["func"]
+reason = "scan_in[16] to scan_in[47] go straight to the partitions' chains, whose first scan flops take them only while scan_en selects SI; with scan_en held at 0 the partition is proved equal to its RTL, in which scan_in is unread"
 
 # ---------------------------------------------------------------
 # Power

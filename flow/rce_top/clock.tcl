@@ -1,15 +1,95 @@
 # ---------------------------------------------------------------
-# clock.tcl  rce_top clock trees
+# clock.tcl  rce_top clock tree settings
 # ---------------------------------------------------------------
 
-# Clock wires on M5, whose resistance per micron is well below the
-# platform's clock estimate
-set_wire_rc -clock -layer M5
+# Tree root
+# core_clk reaches the partitions, the strips and the three memories, and
+# axi_clk only the AXI slave. The bridge between them has no synchronizer,
+# so the axi_clk tree is balanced to the insertion delay of core_clk. The
+# partitions' own insertion delay comes from their timing views.
+set clock_port           core_clk
 
-# Trees
-# core_clk reaches the four partitions, the strips and the memories, and
-# axi_clk only the AXI slave and the bridge. The bridge has no synchronizer,
-# so the axi_clk tree must match the insertion delay of core_clk.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -sink_clustering_enable -balance_levels
+# Tree cells and wires
+# The platform's estimate for clock wires (51 ohm/um) is far above M5, on
+# which the trunks are routed.
+set clock_buffers        {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer    BUFx12_ASAP7_75t_R
+set clock_wire_layer     M5
+
+# Skew bound, ps, within what sign-off allows at the port registers
+set clock_max_skew       30
+
+# Repair margins, ps
+# Sign-off's extraction read a path from core_clk to axi_clk 22 ps slower
+# at the slow corner than the flow's own did, so setup keeps 20 ps in hand.
+set setup_margin         20
+set hold_margin          25
+
+# Output port buffers
+# The ready and valid outputs leave through the reset gates, and sign-off
+# wants a buffer between logic and every port that switches. Ports driven
+# straight by a register or a buffer keep their driver. Repairs leave the
+# new buffers alone.
+set port_buffer_cell     BUFx4_ASAP7_75t_R
+set port_driver_pattern  {^(DFF|SDF|BUF|HB)}
+
+proc buffer_logic_outputs {} {
+    global port_buffer_cell port_driver_pattern
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+        }
+        if {$driver eq "" || [regexp $port_driver_pattern [$driver getName]]} continue
+        set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
+                            -buffer_name port_buffer -net_name port_buffer]
+        incr count
+    }
+    puts "Output ports: $count buffers behind logic"
+}
+
+# axi_clk balance
+# The axi_clk tree is short, so a chain of buffers behind its port brings
+# the mean arrival at its registers to that of core_clk at the slow corner.
+# The chain stops within half a buffer of the target. Repairs leave it alone.
+set clock_delay_cell     BUFx4_ASAP7_75t_R
+set clock_delay_limit    80
+
+proc after_clock_tree {} {
+    global clock_delay_cell clock_delay_limit
+    buffer_logic_outputs
+
+    set target [mean_clock_arrival core_clk slow]
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set port_box [[$block findBTerm axi_clk] getBBox]
+    set location [list [expr {[$port_box xMax] / $units + 1.0}] [expr {[$port_box yMin] / $units}]]
+
+    set arrival [mean_clock_arrival axi_clk slow]
+    set count 0
+    while {$target - $arrival > 0} {
+        if {$count == $clock_delay_limit} { error "axi_clk: $count buffers leave it [expr {$target - $arrival}] ps short" }
+        set buffer [insert_buffer -net axi_clk -buffer_cell $clock_delay_cell -location $location \
+                        -buffer_name axi_clk_delay -net_name axi_clk_delay]
+        set_dont_touch $buffer
+        estimate_parasitics -placement
+        set previous $arrival
+        set arrival [mean_clock_arrival axi_clk slow]
+        incr count
+        if {$target - $arrival < ($arrival - $previous) / 2} break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "axi_clk: %d buffers, mean arrival %.1f ps against %.1f ps of core_clk (slow); fast %.1f against %.1f" \
+              $count [mean_clock_arrival axi_clk slow] $target \
+              [mean_clock_arrival axi_clk fast] [mean_clock_arrival core_clk fast]]
+
+    # Port budgets again, from the balanced trees
+    read_constraints
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}

@@ -25,8 +25,7 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]] -site $site_name
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# The north strip keeps its minimum and the south strip, which holds the
-# memories, takes the rest.
+# The north strip keeps its minimum and the south strip takes the rest.
 set partition_y [expr {$row_height * floor(($die_height - $partition_height - $north_strip_min) / $row_height + 1e-6)}]
 set south_strip_height $partition_y
 set north_strip_bottom [expr {$partition_y + $partition_height}]
@@ -50,28 +49,18 @@ foreach partition $partitions {
 }
 
 # ---------------------------------------------------------------
-# South strip memories
+# Memories
 # ---------------------------------------------------------------
-# The rule-action table lies west of the alert pins, the alert FIFO and the
-# flow tag table east of them. All stand on the south edge with their pin
-# edge turned north, towards the strip logic and the hit pins.
-set south_macro_y $core_margin
-foreach {side names} [list west $south_macros_west east $south_macros_east] {
-    set x [expr {$side eq "west" ? $centre_x - $south_centre_gap / 2.0 : $centre_x + $south_centre_gap / 2.0}]
-    foreach name $names {
-        foreach macro [macros_of $name] {
-            lassign [macro_size $macro $south_macro_turn] width height
-            if {$side eq "west"} { set x [expr {$x - $width}] }
-            set x [expr {$site_width * round($x / $site_width)}]
-            place_macro_at $macro $x $south_macro_y $south_macro_turn
-            if {$side eq "west"} {
-                set x [expr {$x - $south_macro_gap}]
-            } else {
-                set x [expr {$x + $width + $south_macro_gap}]
-            }
-        }
+# One column at the west edge, from the south edge up, pin edges east
+set memory_x $core_margin
+set memory_y $core_margin
+foreach name $memory_column {
+    foreach macro [macros_of $name] {
+        place_macro_at $macro $memory_x $memory_y $memory_turn
+        set memory_y [expr {[microns [[$macro getBBox] yMax]] + $memory_gap}]
     }
 }
+set memory_top [expr {$memory_y - $memory_gap}]
 
 # Keep standard cells off the memories' edges and the partitions' pin rows
 proc keep_out {inst x_halo y_halo} {
@@ -105,7 +94,7 @@ foreach partition [lrange $partitions 1 end] {
 # ---------------------------------------------------------------
 # Events and packet-end on the north edge and alerts on the south edge,
 # each around the centre; configuration, clocks, resets and scan on the
-# west edge.
+# west edge, north of the memory column.
 proc edge_span {share} {
     global centre_x die_width
     set half [expr {$share * $die_width / 2.0}]
@@ -115,7 +104,7 @@ lassign [edge_span $north_pin_span] north_low north_high
 lassign [edge_span $south_pin_span] south_low south_high
 set_io_pin_constraint -pin_names [port_names $north_pins] -region top:$north_low-$north_high
 set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:$south_low-$south_high
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:*
+set_io_pin_constraint -pin_names [port_names $west_pins] -region left:[expr {$memory_top + $macro_halo}]-*
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -min_distance 2 \
     -min_distance_in_tracks
 

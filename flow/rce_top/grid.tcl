@@ -33,12 +33,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch [dict get $grid_cut_pitch M
 define_pdn_grid -name partitions -macro -cells $partition_pattern -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch [dict get $grid_cut_pitch M6]
 
-# The memories are turned, so their M4 supply pins run north to south and
-# meet the M6 straps
-define_pdn_grid -name memories -macro -cells [concat $south_macros_west $south_macros_east] \
-    -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.0
-add_pdn_connect -grid memories -layers {M4 M6}
-add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch [dict get $grid_cut_pitch M6]
+# The memories' M4 supply pins run east to west, so M5 straps cross them
+define_pdn_grid -name memories -macro -cells $memory_column -voltage_domains CORE \
+    -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen

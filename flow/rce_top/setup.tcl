@@ -7,14 +7,17 @@
 # ---------------------------------------------------------------
 # The die is five times as wide as it is tall. Its width follows from the
 # partition row, and the strips take the height that the partitions leave.
-# The north strip holds the ingress, whose steering crossbar needs rows in
-# both directions; the south strip keeps the turned memories and its logic.
+# The north strip holds the ingress and the command links, and carries every
+# east-west route to the partitions' north pins on M2, M4 and M6, since M7
+# runs north to south. At 10 um it overflowed by 8,600 tracks above P0 and
+# at the centre, so it is 15 um tall. The west channel takes the width that
+# the taller die adds, and holds the memory column and the AXI slave.
 set aspect_ratio         5
 set partition_pattern    rce_partition
 set partition_count      4
 set channel_width        9.9
-set west_channel_width   10.5
-set north_strip_min      10.0
+set west_channel_width   35.5
+set north_strip_min      15.0
 set south_strip_min      22.0
 
 # The core stops two rows short of the north and south edges, so the strap
@@ -31,13 +34,14 @@ set tap_distance         25
 # ---------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------
-# South strip memories, from the centre outwards on each side of the alert
-# pins, turned so that their pin edge faces north
-set south_macros_west    {fakeram_256x128}
-set south_macros_east    {fakeregfile_64x64 fakeram7_128x64}
-set south_macro_turn     R270
-set south_centre_gap     50.0
-set south_macro_gap      4.0
+# The three top memories stand upright in a column at the west edge, from
+# the south, with their pin edges turned east into the west channel. Turned
+# by 90 degrees in the south strip, their M4 pins lay across the M4 tracks
+# between the macros' own M4 supply bars, and detailed routing left 1,690
+# violations at their pin edges.
+set memory_column        {fakeram_256x128 fakeram7_128x64 fakeregfile_64x64}
+set memory_turn          MY
+set memory_gap           1.0
 set macro_halo           2.0
 set partition_halo       1.0
 
@@ -60,7 +64,7 @@ set upper_layer_resistance {
 # Pins
 # ---------------------------------------------------------------
 # Share of the north and south edges around the centre given to the
-# event and alert pins
+# event and alert pins. The west pins lie north of the memory column.
 set north_pin_span       0.30
 set south_pin_span       0.20
 set north_pins           {evt*_valid evt*_context* evt*_fragment* evt*_offset* evt*_ready end_*}
@@ -104,3 +108,21 @@ set scan_out_buffer      BUFx2_ASAP7_75t_R
 # Placement
 # ---------------------------------------------------------------
 set place_density        0.60
+
+# ---------------------------------------------------------------
+# Wire estimates
+# ---------------------------------------------------------------
+# Estimates taken from the extraction rules. With the platform's layer
+# values, global routing put the mean core_clk arrival 150 ps above the
+# routed extraction, which moved the axi_clk balance and the repairs with it.
+set estimates_as_extracted 1
+
+# ---------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------
+# Share of each layer's tracks kept from the global router for the
+# detailed router
+set route_adjustments    {M2 0.20 M3 0.15 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+
+# Fillers of each threshold flavour
+set filler_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
