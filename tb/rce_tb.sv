@@ -278,6 +278,7 @@ module rce_tb;
   string  test_name;
   longint cycle;
   longint cycle_limit;
+  longint run_start;
 
   function automatic void fail(string text);
     error_count++;
@@ -1311,8 +1312,8 @@ module rce_tb;
   endfunction
 
   function automatic void sample_phase();
-    if (cycle >= cycle_limit) begin
-      fail($sformatf("watchdog: run still going after %0d cycles", cycle));
+    if (cycle - run_start >= cycle_limit) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", cycle - run_start));
       finish_bench();
     end
 
@@ -1510,6 +1511,15 @@ module rce_tb;
     if (batch_contexts < 1)
       batch_contexts = 1;
     $display("INFO %08h: %0d contexts per batch", value, batch_contexts);
+
+    // The memories hold no reset, so every fragment entry and action word
+    // is written disabled before traffic (interface, section 8.7)
+    for (int i = 0; i < FRAGMENTS; i++)
+      axi_write(16'h1000 + 16'(4 * i), 32'h0);
+    for (int r = 0; r < RULES; r++)
+      axi_write(16'h4000 + 16'(4 * r), 32'h0);
+    axi_wait_all();
+    run_start = cycle;
   endtask
 
   // Core reset asserted mid-cycle, held, and released mid-cycle before an
@@ -3181,6 +3191,7 @@ module rce_tb;
 
     error_count        = 0;
     cycle              = 0;
+    run_start          = 0;
     cycle_limit        = 100000;
     lane_taken         = 4'h0;
     end_taken          = 1'b0;
