@@ -7,7 +7,7 @@ had no part in it and read only the requirements and the plan. Each finding is s
 case, and each was fixed in the plan, which the Hagenia-RCE specification now carries. DR-13 to
 DR-15 were found later by reading the plan and were fixed in the same way. DR-16 was found while
 the south strip was integrated with the north strip, and DR-17 by the bench's reset runs. Both
-were fixed in the RTL. Later work that
+were fixed in the RTL. DR-18 and DR-19 were found by routing the top and changed its floorplan. Later work that
 changes the architecture gets the same review.
 
 The findings are listed below. Bench runs are runs of the top-level testbench, and the message
@@ -122,4 +122,18 @@ DR-17  high      A ``core_rst_n`` pulse of one cycle.      A fifth synchronizer 
                  queued alerts leave and events are
                  taken and lost while reset is still
                  in effect. The AXI domain is alike.
+DR-18  high      The three top memories turned by 90       The memories stand upright in one     Top run t09 and later, and
+                 degrees in the south strip left 1,690     column at the west edge of the die,   the top's record 104
+                 router violations at their pin edges,     their pin edges facing east into the
+                 where the M4 pins lie across the M4       west channel, and route with no
+                 tracks between the macros' own M4         violation. The south strip holds the
+                 supply bars, and an 84 um tall            completion queue, encoder and
+                 action table does not fit the strip       bitmaps only.
+                 upright.
+DR-19  high      A north strip of 8 um overflowed          The north strip is 15 um tall. The    Top run t06 and later, and
+                 global routing by 8,596 tracks,           die grows to 805.95 x 161.19 um and   the top's record 103
+                 because M7 runs north to south and        stays 5:1, with channels under
+                 every east-west route to the              10 um.
+                 partitions' north pins must stay in
+                 the strip.
 =====  ========  ========================================  ====================================  ============================

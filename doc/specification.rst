@@ -530,9 +530,11 @@ both at the centre. AXI, clocks, resets and scan are on the west side.
 The north strip holds at its centre, under the event pins, the lane registers, steering queues,
 closing, held and pending flags, packet-end queue and batch controller. Its west end holds the
 AXI slave and the bridge beside the west pins. The south strip holds at its centre, over the alert
-pins, the completion queue, encoder, bitmaps, rule-action and flow tag tables and alert FIFO. The
-three top macros lie rotated by 90 degrees, which their LEF allows. Top routes between the strips
-cross the partitions on M7 or use the channels.
+pins, the completion queue, encoder and bitmaps. The three top memories (rule-action table, flow
+tag table and alert FIFO) stand upright in one column at the west edge of the die, with their pin
+edges facing east into the west channel. Turned by 90 degrees in the south strip, as first
+planned, their M4 pins lay across the M4 tracks and did not route (design review, DR-18). Top
+routes between the strips cross the partitions on M7 or use the channels.
 
 Each partition has its event, command and configuration pins on its north edge and its hit pins
 on its south edge, near its inner side. P2 and P3 are placed mirrored about the vertical axis
@@ -541,28 +543,26 @@ cross up to half the block's length, have equal register depth. Inside, two mask
 each side of one comparison array, mirrored so that all four pin edges face it. The vector slots
 sit in the array, and the banks and fragment table lie between the north pins and the array.
 
-The outline below is the first estimate, derived from the macro areas and the planned cell
-counts. The first floorplan is sized from the first synthesis, and the outline is fixed at RTL
-freeze.
+The outline was first estimated from the macro areas and the planned cell counts, then sized
+from the first synthesis and the routed layouts. The table gives both.
 
-=================  ==============================================  ============
-Item               Derivation                                      Value
-=================  ==============================================  ============
-Mask macros        4 x 33.25 x 46.80 um                            6,224 um2
-Vector banks       4 x 8.36 x 33.60 um                             1,124 um2
-Fragment table     8.36 x 42.00 um                                 351 um2
-Partition macros   Sum of the three rows above                     7,699 um2
-Partition cells    About 2,900 scan flops at 0.36 um2 and 21,000   2,900 um2
-                   other cells at about 0.08 um2, with taps
-Partition core     (7,699 + 2,900) um2 / 0.46                      23,000 um2
-Top macros         16.72 x 84.00 + 8.36 x 28.00 + 16.72 x 21.60    2,000 um2
-                   um
-South strip        Rotated action table (16.7 um) with a band of   22 um
-                   rows and halo
-North strip        About 30 rows of cells                          8 um
-Partition outline  4w + 30 = 5 (h + 30) and w x h = 23,000 um2     185 x 124 um
-Die                4 x 185 + 3 x 10 um wide, 124 + 8 + 22 um tall  770 x 154 um
-=================  ==============================================  ============
+=================  ===============================================  ==========  ===============
+Item               Derivation                                       Estimate    As built
+=================  ===============================================  ==========  ===============
+Mask macros        4 x 33.25 x 46.80 um                             6,224 um2   6,224 um2
+Vector banks       4 x 8.36 x 33.60 um                              1,124 um2   1,124 um2
+Fragment table     8.36 x 42.00 um                                  351 um2     351 um2
+Partition cells    Scan flops and logic, with taps                  2,900 um2   2,546 um2
+Partition outline  Cells and macros at 46% utilization, 5:1 die     185 x 124   185 x 123.93
+                                                                    um          um
+North strip        Lane and queue logic, and the east-west routes   8 um        15.12 um
+                   to the partitions' pins (DR-19)
+South strip        Completion queue, encoder and bitmaps            22 um       22.14 um
+West column        The three top memories upright, and the west     none        35.52 um wide
+                   channel to their pins (DR-18)
+Die                4 partitions, 3 channels under 10 um, strips     770 x 154   805.95 x 161.19
+                                                                    um          um
+=================  ===============================================  ==========  ===============
 
 Utilization is the area of standard cells, taps and macros over the partition core, on the routed
 partition without fill or decap, and must lie within one point of 46%. A script of the project
