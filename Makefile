@@ -287,6 +287,21 @@ bench:
 include scripts/checks.mk
 
 # ---------------------------------------------------------------
+# Pictures for the documents
+# ---------------------------------------------------------------
+# Coarser copies of the routed layouts as they stand in build/, committed
+# under doc/images
+.PHONY: doc-images
+doc-images:
+	mkdir -p doc/images
+	$(call layout_picture,flow/lib/picture.tcl,$(BUILD)/doc_image_partition.log,\
+	  LEVEL=$(PARTITION) DEF_FILE=$(PARTITION_DIR)/final.def PICTURE=doc/images/rce_partition_final.png \
+	  PICTURE_RESOLUTION=0.25)
+	$(call layout_picture,flow/lib/picture.tcl,$(BUILD)/doc_image_top.log,\
+	  $(top_env) DEF_FILE=$(TOP_DIR)/final.def PICTURE=doc/images/rce_top_final.png \
+	  PICTURE_RESOLUTION=0.5)
+
+# ---------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------
 # Each step runs even after a failed one, and the last line counts them.
