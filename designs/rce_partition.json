@@ -38,6 +38,8 @@
       "rtl/rce_alert_queue.v",
       "rtl/rce_top.v",
       "sim/ICGx1_ASAP7_75t_R.v",
+      "sim/INVx2_ASAP7_75t_R.v",
+      "sim/AOI22xp5_ASAP7_75t_R.v",
       "sim/fakeram7_256x32.v",
       "sim/fakeregfile_128x64.v",
       "sim/fakeram7_64x256.v",

@@ -10,8 +10,9 @@ module rce_reset_sync (
 );
 
 reg [1:0] sync;
-reg [1:0] hold;
+reg [1:0] hold_n;
 reg       sync_done;
+wire      test_mode_n;
 
 // asynchronous assertion, synchronized release
 always @(posedge clk or negedge rst_n) begin
@@ -25,11 +26,25 @@ end
 // The last two stages have no asynchronous clear, so the internal reset
 // is synchronous for assertion and release alike.
 always @(posedge clk) begin
-    hold <= {hold[0], ~sync[1]};
+    hold_n <= {hold_n[0], sync[1]};
 end
 
 // scan controls the reset directly
-assign reset_out = test_mode ? ~rst_n : hold[1];
+// The bypass is built from kit cells, which synthesis keeps as written, so
+// that with test_mode low the raw reset reaches only the synchronizer.
+// Mapped from an expression, it took a gate with a redundant term on it.
+INVx2_ASAP7_75t_R u_test_mode_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+);
+
+AOI22xp5_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (test_mode_n),
+    .B2 (hold_n[1]),
+    .Y  (reset_out)
+);
 
 // The port gate falls with the raw reset and opens only after the internal
 // reset has been applied and has ended again. A pulse that is over before
@@ -39,7 +54,7 @@ always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         sync_done <= 1'b0;
     end else begin
-        sync_done <= test_mode | (sync[1] & ~hold[1]);
+        sync_done <= test_mode | (sync[1] & hold_n[1]);
     end
 end
 

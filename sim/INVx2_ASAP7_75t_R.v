@@ -1,0 +1,11 @@
+// ---------------------------------------------------------------
+// INVx2_ASAP7_75t_R.v  Inverter model
+// ---------------------------------------------------------------
+module INVx2_ASAP7_75t_R (
+    input  wire  A,
+    output wire  Y
+);
+
+assign Y = ~A;
+
+endmodule
