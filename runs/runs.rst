@@ -51,7 +51,7 @@ Notes on the rows:
 Each row is one run of the top's layout flow, with the partition's abstract and timing views
 (stand-in views in t01), in the same units as the partition's table. Area is the utilization of
 the top's core by cells, taps, memories and partitions. Runs t07 and t08 were trials from the
-same netlist as t06. Records 101 to 105 give the causes and fixes.
+same netlist as t06. Records 101 to 106 give the causes and fixes.
 
 ===  =================================  ===============  ======  =======  ==============  ========  =====  ======
 Run  Change                             Stage reached    WNS     TNS      Hold WNS SS/FF  Overflow  DRC    Area
@@ -68,6 +68,8 @@ t09  Flow to GDS                        Final            +6.6    0        +58.1/
 t10  Output buffers, shift removal cut  Final            +16.1   0        +57.7/+23.2     0         0      76.68%
 t11  Margins 30 ps setup, 40 ps hold    Final            -14.6   -32.6    +27.8/+1.9      0         2      76.90%
 t12  Margins 20 ps setup, 25 ps hold    Final            +19.8   0        +60.1/+23.0     0         0      76.72%
+t13  Bypass cells, shift hold, trial    Final            -46.9   -464.8   +58.9/+23.6     0         0      76.89%
+t14  Shift hold at the clock stage      Final            +17.1   0        +57.3/+23.3     0         0      76.88%
 ===  =================================  ===============  ======  =======  ==============  ========  =====  ======
 
 Notes on the rows:
@@ -85,3 +87,11 @@ Notes on the rows:
   registers, against 23,604 and 7,129 from t03 to t10).
 - t12 read +17.3 ps of setup and +18.8 ps of fast-corner hold in sign-off, and missed hold in
   scan shift by 19.6 ps and the slew limit at three pins (record 105).
+- t13 and t14 ran on the RTL with the reset gating flop, one AXI access at a time and the
+  refused second packet-end, with the reset synchronizers' bypass built from kit cells (23,548
+  cells and 7,138 registers). Both repaired hold in scan shift: t13 at the clock stage and after
+  global routing, t14 at the clock stage only (record 106). Global routing left 4 tracks on 4
+  edges within the detailed router's share in both.
+- t14 read +7.1 ps of setup, +16.7 ps of fast-corner hold and +53.0 ps of slow-corner hold in
+  scan shift in sign-off, and passed the layout, timing, crossings and constraint checks. Its
+  one miss there is the structure check on unread AXI inputs (record 106).

@@ -223,3 +223,9 @@ sources.VSS = [
     ["M9", 690.0, 134.5], ["M9", 690.0, 140.5], ["M9", 690.0, 146.5],
     ["M9", 740.0, 134.5], ["M9", 740.0, 140.5], ["M9", 740.0, 146.5],
 ]
+
+# Inputs that the interface defines as ignored
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wstrb", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "AXI4-Lite ports kept for the protocol: every write writes all 32 bits whatever the strobes hold, and address bits 1:0 are ignored (Hagenia-RCE interface, section 7.1)"

@@ -4,7 +4,9 @@
 
 # Slew, load and fanout, with the scan enable tree
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
+set repair_design_options {-slew_margin 10 -cap_margin 10}
+tool_hook repair_design
+repair_design {*}$repair_design_options
 
 # Legal sites
 detailed_placement

@@ -38,7 +38,9 @@ if {[info procs after_clock_tree] ne ""} { after_clock_tree }
 report_corners 3_clock_tree
 
 # Setup and hold at both corners
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
+set repair_design_options {-slew_margin 10 -cap_margin 10}
+tool_hook repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -48,5 +50,8 @@ estimate_parasitics -placement
 # Reports and database
 report_stage 3_clock
 report_corners 3_clock
+
+# Hold in the level's other modes, once the functional figures are out
+if {[info procs repair_other_modes] ne ""} { repair_other_modes -placement }
 write_db $::env(LEVEL_DIR)/3_clock.odb
 write_def $::env(LEVEL_DIR)/3_clock.def

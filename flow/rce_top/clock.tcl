@@ -93,3 +93,28 @@ proc after_clock_tree {} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 }
+
+# Scan shift hold
+# Sign-off times scan shift as well, where test_mode hands the internal
+# resets to the reset ports, and the flow's functional constraints cut or
+# block those paths. The shift constraints replace the functional ones for
+# a hold repair at the end of the clock stage, and the next stage reads the
+# functional constraints again. It runs at the clock stage only, because
+# shift sees 5 ns of setup slack on paths that it shares with the functional
+# mode. Run after the functional repairs at global routing, it slowed
+# functional paths from the event inputs by 70 ps.
+set shift_sdc_file       constraints/rce_top.shift.sdc
+
+proc repair_other_modes {estimate} {
+    global shift_sdc_file hold_margin
+    read_sdc -mode shift $shift_sdc_file
+    set_propagated_clock [all_clocks]
+    estimate_parasitics $estimate
+    puts "Shift hold before repair"
+    report_worst_slack -min -digits 1
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    estimate_parasitics $estimate
+    puts "Shift hold after repair"
+    report_worst_slack -min -digits 1
+}

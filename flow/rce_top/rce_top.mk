@@ -41,7 +41,7 @@ top_env = LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) FLOW_SCAN_FREE=1
 top_corner_env = $(top_env) FAST_LIB_FILES="$(call cell_libs,FF) $(TOP_MACRO_LIBS) $(PARTITION_FAST_LIB)"
 
 TOP_SETTINGS := flow/$(TOP)/setup.tcl $(TOP_SDC) $(PARTITION_LEF) $(PARTITION_SLOW_LIB)
-TOP_CORNER_SETTINGS := $(TOP_SETTINGS) flow/$(TOP)/clock.tcl $(PARTITION_FAST_LIB)
+TOP_CORNER_SETTINGS := $(TOP_SETTINGS) flow/$(TOP)/clock.tcl constraints/$(TOP).shift.sdc $(PARTITION_FAST_LIB)
 
 # Floorplan, taps, grid, pins and scan flops
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth/$(TOP).v \
