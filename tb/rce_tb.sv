@@ -73,8 +73,8 @@ module rce_tb;
 
   logic        scan_en;
   logic        test_mode;
-  logic [15:0] scan_in;
-  wire  [15:0] scan_out;
+  logic [47:0] scan_in;
+  wire  [47:0] scan_out;
 
   rce_top dut (
     .core_clk      (core_clk),
@@ -1515,9 +1515,9 @@ module rce_tb;
     // The memories hold no reset, so every fragment entry and action word
     // is written disabled before traffic (interface, section 8.7)
     for (int i = 0; i < FRAGMENTS; i++)
-      axi_write(16'h1000 + 16'(4 * i), 32'h0);
+      void'(post_write(ADDR_FRAGMENT + 16'(4 * i), 32'h0));
     for (int r = 0; r < RULES; r++)
-      axi_write(16'h4000 + 16'(4 * r), 32'h0);
+      void'(post_write(ADDR_ACTION + 16'(4 * r), 32'h0));
     axi_wait_all();
     run_start = cycle;
   endtask
@@ -3175,7 +3175,7 @@ module rce_tb;
     s_axi_rready  = 1'b0;
     scan_en       = 1'b0;
     test_mode     = 1'b0;
-    scan_in       = 16'h0;
+    scan_in       = 48'h0;
     for (int l = 0; l < LANES; l++) begin
       evt_context[l]      = 7'h0;
       evt_fragment[l]     = 10'h0;
