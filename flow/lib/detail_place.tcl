@@ -4,9 +4,7 @@
 
 # Slew, load and fanout, with the scan enable tree
 estimate_parasitics -placement
-set repair_design_options {-slew_margin 10 -cap_margin 10}
-tool_hook repair_design
-repair_design {*}$repair_design_options
+repair_design_step
 
 # Legal sites
 detailed_placement

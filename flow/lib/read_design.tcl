@@ -70,3 +70,11 @@ proc tool_hook {name} {
     set file $::env(LAYOUT_HOOKS)/$name.tcl
     if {[file exists $file]} { uplevel #0 [list source $file] }
 }
+
+# Slew, load and fanout repair, with the tool's own options from its hook
+proc repair_design_step {} {
+    global repair_design_options
+    set repair_design_options {-slew_margin 10 -cap_margin 10}
+    tool_hook repair_design
+    repair_design {*}$repair_design_options
+}

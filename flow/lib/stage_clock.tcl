@@ -38,9 +38,7 @@ if {[info procs after_clock_tree] ne ""} { after_clock_tree }
 report_corners 3_clock_tree
 
 # Setup and hold at both corners
-set repair_design_options {-slew_margin 10 -cap_margin 10}
-tool_hook repair_design
-repair_design {*}$repair_design_options
+repair_design_step
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -22,9 +22,7 @@ report_corners 4_global_route_first
 # Repairs on the routed estimates, with the routes of the changed nets
 # updated at the end
 global_route -start_incremental
-set repair_design_options {-slew_margin 10 -cap_margin 10}
-tool_hook repair_design
-repair_design {*}$repair_design_options
+repair_design_step
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
