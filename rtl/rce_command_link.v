@@ -136,11 +136,15 @@ always @(posedge clk) begin
     end
 end
 
+// An empty beat carries fragment zero. The partition shifts a forwarded
+// vector bit by the fragment even when no event hits, and an unknown
+// fragment would make the whole loaded vector unknown in a four-state
+// simulation.
 always @(posedge clk) begin
     evt_context  <= first_event_context;
-    evt_fragment <= first_event_fragment;
     evt_offset   <= first_event_offset;
     for (p = 0; p < PARTITIONS; p = p + 1) begin
+        evt_fragment[p*8 +: 8]                   <= first_event_fragment[p*8 +: 8] & {8{first_event_valid[p]}};
         cmd_slot[p*SLOT_BITS +: SLOT_BITS]       <= first_slot;
         cmd_context[p*CONTEXT_BITS +: CONTEXT_BITS] <= first_context;
         cmd_row[p*6 +: 6]                        <= first_row;
