@@ -68,10 +68,15 @@ define layout_picture
 	  || { tail -20 $(2); exit 1; }
 endef
 
-# Simulation of the bench: $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG)
+# One run of the bench in four states: $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG)
+# It passes on a last line of BENCH PASS, since the simulator exits 0 after
+# a failure that the bench only prints. The mask macros start from random
+# content, as a powered-up SRAM does: the masks of disabled rules are never
+# written, and as X they would make every step's hit word unknown.
+SIM_MEMORY_OPTIONS := --two-state=random:1 --two-state-module fakeram7_64x256
 define simulate
-	$(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) $(3) > $(4) 2>&1; \
-	  status=$$?; tail -3 $(4); exit $$status
+	$(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) $(SIM_MEMORY_OPTIONS) $(3) > $(4) 2>&1; \
+	  status=$$?; tail -1 $(4); test $$status -eq 0 && test "$$(tail -1 $(4))" = "BENCH PASS"
 endef
 
 # Four-state runs of the project's own checks, every register from X:
