@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# checks.mk  Scan shift, reset and target checks of both levels
+# checks.mk  Scan shift, reset, timing and target checks
 # ---------------------------------------------------------------
 
 CHECKS_DIR      := $(BUILD)/checks
@@ -97,8 +97,64 @@ check-targets-bad:
 	else echo "check-targets-bad: the bad inputs were not all detected"; exit 1; fi
 
 # ---------------------------------------------------------------
+# Flat timing across the hierarchy
+# ---------------------------------------------------------------
+# The routed netlists and the parasitics that each level's whole sign-off
+# run extracted for the corner are read as they stand, and never rebuilt
+# from here, so that a copy can be timed by pointing these at it.
+FLAT_DIR           := $(BUILD)/flat_timing
+FLAT_TOP_DIR       ?= $(BUILD)/$(CHECK_TOP)
+FLAT_PARTITION_DIR ?= $(BUILD)/$(CHECK_PARTITION)
+FLAT_TOP_NETLIST   ?= $(FLAT_TOP_DIR)/final.v
+FLAT_PART_NETLIST  ?= $(FLAT_PARTITION_DIR)/final.v
+FLAT_TOP_SPEF      ?= $(BUILD)/signoff/$(CHECK_TOP)/parasitics/$(1).spef
+FLAT_PART_SPEF     ?= $(BUILD)/signoff/$(CHECK_PARTITION)/parasitics/$(1).spef
+
+flat_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(TOP_MACRO_LIBS)
+flat_env  = TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS) $(TOP_MACRO_LEFS)" \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TOP_SDC=constraints/$(CHECK_TOP).func.sdc \
+  PARTITION_NETLIST=$(FLAT_PART_NETLIST) PARTITION_SPEF=$(FLAT_PART_SPEF) \
+  PARTITION_SDC=constraints/$(CHECK_PARTITION).func.sdc
+
+# $(call flat_timing,CORNER,OUT_DIR,ENVIRONMENT): the partition alone, for
+# the endpoints it times, then the whole design. One corner a session, since
+# a generated clock's latency mixes corners in one.
+define flat_timing
+	rm -rf $(2) && mkdir -p $(2)
+	$(call layout_run,scripts/flat_timing.tcl,$(2)/partition_alone.log,$(flat_env) $(3) \
+	  CORNER=$(1) OUT_DIR=$(2) SCOPE=partition LIB_FILES="$(call flat_libs,$(1))"); \
+	  status=$$?; grep -E "^flat_timing" $(2)/partition_alone.log || tail -20 $(2)/partition_alone.log; exit $$status
+	$(call layout_run,scripts/flat_timing.tcl,$(2)/flat.log,$(flat_env) $(3) \
+	  CORNER=$(1) OUT_DIR=$(2) LIB_FILES="$(call flat_libs,$(1))"); \
+	  status=$$?; grep -E "^flat_timing" $(2)/flat.log || tail -20 $(2)/flat.log; exit $$status
+endef
+
+.PHONY: flat-timing flat-timing-ss flat-timing-ff flat-timing-bad
+flat-timing: flat-timing-ss flat-timing-ff
+
+flat-timing-ss:
+	$(call flat_timing,SS,$(FLAT_DIR)/SS,$(FLAT_EXTRA))
+	grep -q "^flat_timing SS: PASS" $(FLAT_DIR)/SS/flat.log
+
+flat-timing-ff:
+	$(call flat_timing,FF,$(FLAT_DIR)/FF,$(FLAT_EXTRA))
+	grep -q "^flat_timing FF: PASS" $(FLAT_DIR)/FF/flat.log
+
+# With the parasitics of the last partition copy left out, its nets stay
+# unannotated and the check must fail on them.
+FLAT_BAD_PATHS := u_partition0 u_partition1 u_partition2
+
+flat-timing-bad:
+	if $(MAKE) --no-print-directory flat-timing-ss FLAT_DIR=$(FLAT_DIR)/bad \
+	     FLAT_EXTRA='PARTITION_PATHS="$(FLAT_BAD_PATHS)"'; then \
+	  echo "flat-timing-bad: the missing parasitics were not detected"; exit 1; fi
+	if grep -qE "^flat_timing SS: FAIL [0-9]+ nets unannotated" $(FLAT_DIR)/bad/SS/flat.log; then \
+	  echo "flat-timing-bad: failure detected"; \
+	else echo "flat-timing-bad: the check did not fail on the missing parasitics"; exit 1; fi
+
+# ---------------------------------------------------------------
 # All of them
 # ---------------------------------------------------------------
 .PHONY: checks checks-bad
-checks: scan-shift-partition scan-shift-top reset-x-rtl reset-x-netlist check-targets
-checks-bad: scan-shift-bad reset-x-bad check-targets-bad
+checks: scan-shift-partition scan-shift-top reset-x-rtl reset-x-netlist check-targets flat-timing
+checks-bad: scan-shift-bad reset-x-bad check-targets-bad flat-timing-bad
