@@ -262,8 +262,13 @@ signoff-partition-layout: partition-final
 	signoff run signoff/$(PARTITION).toml --only $(PARTITION_LAYOUT_CHECKS) -j $(THREADS) \
 	  --out $(BUILD)/signoff_partition_layout
 
-signoff-partition: partition-final
-	signoff run signoff/$(PARTITION).toml -j $(THREADS) --out $(BUILD)/signoff_partition
+# The whole run writes to the command's own folder, where the top's level
+# check and the targets check look for it.
+SIGNOFF_FLAGS ?=
+signoff-partition: partition-final partition-views
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PARTITION) \
+	  | tee $(BUILD)/signoff/$(PARTITION).log
 
 # ---------------------------------------------------------------
 # Model and bench
@@ -272,13 +277,20 @@ signoff-partition: partition-final
 model:
 	$(MAKE) -C model model
 
+# Every run of the bench in the simulator's four states
 BENCH_DIR := $(BUILD)/bench
 bench:
 	mkdir -p $(BENCH_DIR)
 	python3 -c 'import json; d = json.load(open("designs/rce_top.json")); \
-	  print("\n".join(["-I " + i for i in d["inc"]] + d["files"] + d["bench"]["files"] + d["bench"]["plusargs"][:1]))' \
-	  > $(BENCH_DIR)/files.f
-	$(call simulate,$(BENCH_DIR)/files.f,rce_tb,,$(BENCH_DIR)/bench.log)
+	  print("\n".join(["-I " + i for i in d["inc"]] + d["files"] + d["bench"]["files"]))' > $(BENCH_DIR)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("designs/rce_top.json"))["bench"]["plusargs"]))' \
+	  > $(BENCH_DIR)/runs.txt
+	@failed=0; runs=0; \
+	while read -r run; do \
+	  runs=$$((runs + 1)); name=$$(echo "$$run" | tr -c 'a-z0-9_\n' '_'); printf '%-28s ' "$$run"; \
+	  $(call simulate,$(BENCH_DIR)/files.f,rce_tb,$$run,$(BENCH_DIR)/$$name.log) || failed=$$((failed + 1)); \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "bench: $$failed of $$runs runs failed"; test $$failed -eq 0
 
 # ---------------------------------------------------------------
 # rce_top
@@ -305,7 +317,7 @@ doc-images:
 # CI
 # ---------------------------------------------------------------
 # Each step runs even after a failed one, and the last line counts them.
-CI_STEPS := check-tools ci-function ci-partition ci-equiv ci-early ci-early-top
+CI_STEPS := check-tools bench ci-function ci-partition ci-equiv ci-early ci-early-top
 
 .PHONY: ci
 ci:
@@ -324,6 +336,26 @@ ci:
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) \
 	  --out $(BUILD)/ci/function_top
+
+# ---------------------------------------------------------------
+# Whole sign-off
+# ---------------------------------------------------------------
+# Both levels from the RTL to GDS, the whole sign-off run of each, then the
+# project's own checks with their bad inputs. Each step runs even after a
+# failed one; the verdicts and the count close the log.
+SIGNOFF_STEPS := partition signoff-partition top signoff-top checks checks-bad
+
+.PHONY: signoff
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step: PASS"; \
+	  else failed=$$((failed + 1)); echo "=== $$step: FAIL"; fi; \
+	done; \
+	grep -h "^SIGNOFF" $(BUILD)/signoff/$(PARTITION).log $(BUILD)/signoff/$(TOP).log || true; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 .PHONY: clean
 clean:
