@@ -123,4 +123,6 @@ signoff-top-layout: top-final
 	signoff run signoff/$(TOP).toml --only $(TOP_LAYOUT_CHECKS) -j $(THREADS) --out $(BUILD)/signoff_top_layout
 
 signoff-top: top-final
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff_top
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) \
+	  | tee $(BUILD)/signoff/$(TOP).log
