@@ -564,6 +564,22 @@ Die                4 partitions, 3 channels under 10 um, strips     770 x 154   
                                                                     um          um
 =================  ===============================================  ==========  ===============
 
+The outline is derived in two steps, both in the floorplan scripts of the levels. The partition
+keeps a width of 185 um, which lets four partitions, three channels and the west column fill the
+die's width. Its core area is the scan netlist's cell area grown by 15% for the clock tree and
+repair, plus the macros, over the target utilization of 46% less the taps' share. The synthesis
+of layout run r13 gives 2,433 um2 of grown cells and 7,699 um2 of macros, so a core of 182.84 x
+121.77 um and, with margins of 1.08 um, a partition of 185 x 123.93 um.
+
+The top then takes the partition row and the strips. The row needs 35.5 + 4 x 185 + 3 x 9.9 =
+805.2 um of width, which at the 5:1 aspect ratio asks for 597 rows of 0.27 um, and the stack of
+partition, north strip (at least 15 um) and south strip (at least 22 um) needs 160.93 um, which
+also rounds up to 597 rows. The die is thus 161.19 um high and 805.95 um wide, 129,911 um2. The
+core spans the die's width and lies 0.54 um inside its north and south edges, from (0, 0.54) to
+(805.95, 160.65), 129,041 um2. The partitions stand at y = 22.14 um from x = 35.52 um, with
+channels of 9.88 to 9.94 um on the placement grid and 0.73 um left at the east edge, and the north
+strip gets the row left over in height (15.12 um).
+
 Utilization is the area of standard cells, taps and macros over the partition core, on the routed
 partition without fill or decap, and must lie within one point of 46%. A script of the project
 measures it with the channel widths, pin sides and macro orientations.
