@@ -330,12 +330,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The bench, its mutants and the design description, on the top whose bench
-# also stands for the partitions
+# The bench, its coverage and mutants and the design description, on the top
+# whose bench also stands for the partitions. The partition's own coverage
+# counts only the runs that its configuration selects, so it is checked too.
 .PHONY: ci-function
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) \
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/ci/function_top
+	signoff run signoff/$(PARTITION).toml --only coverage -j $(THREADS) \
+	  --out $(BUILD)/ci/coverage_partition
 
 # ---------------------------------------------------------------
 # Whole sign-off

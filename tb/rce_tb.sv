@@ -2962,6 +2962,22 @@ module rce_tb;
       wait_quiet();
     end
 
+    // Second packet-end of the last slot's context while the batch header
+    // still reads its flow tags. The pending queue is full behind the
+    // filler, so the packet-ends after it write their tags one after
+    // another as the batch starts and hold the header's reads back. The
+    // first packet's alert must still carry the first tag.
+    send_filler(100);
+    for (int i = 0; i < batch_contexts; i++) begin
+      send_packet(80 + i, '{x}, 32'h9400_0000 + 32'(i), i);
+    end
+    for (int i = 0; i < 5; i++) begin
+      send_end(86 + i, 32'h9500_0000 + 32'(i));
+    end
+    send_event(1, 80 + batch_contexts - 1, y, hit_offset(y), ends_accepted + batch_contexts, 2);
+    send_end(80 + batch_contexts - 1, 32'h9600_0000);
+    wait_quiet();
+
     // Sustained reuse over two contexts
     generator_pool[0] = '{x, y};
     generator_pool[1] = '{30, 31};
