@@ -161,7 +161,9 @@ The top keeps to these rules, and the partition relies on them:
 A step on the north pins in cycle t gives its hit word on the south pins in cycle t + 4
 (input register, mask read, mask register, comparison and hit register). Every step gives a hit
 word, also when ``hit_bits`` is zero, and no other command gives one. ``hit_row`` and
-``hit_bits`` are zero whenever ``hit_valid`` is low. ``hit_batch_start`` is high in cycle t + 4
+``hit_bits`` are zero whenever ``hit_valid`` is low, except in the first cycle of a partition reset
+(section 9.3), when they may still hold the word of a step that was in flight. Their flops have
+no reset, and the top reads them only with ``hit_valid``. ``hit_batch_start`` is high in cycle t + 4
 for a load beat that carried ``cmd_batch_start`` in cycle t. Local rule 4k + m matches slot s when
 the slot is valid, the rule's mask is not zero and every mask bit is also set in the slot's
 vector. A load with a slot index of B or more fills no slot.

@@ -47,6 +47,29 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
 # ---------------------------------------------------------------
+# Partition testbench
+# ---------------------------------------------------------------
+# The top's bench reaches the partition only through the top's own beats,
+# so the partition's hazards and its core reset are driven from its pins.
+[[extra_bench]]
+top      = "rce_partition_tb"
+files    = [
+  "sim/ICGx1_ASAP7_75t_R.v",
+  "sim/fakeram7_256x32.v",
+  "sim/fakeregfile_128x64.v",
+  "sim/fakeram7_64x256.v",
+  "tb/rce_partition_tb.sv",
+]
+inc      = ["rtl"]
+plusargs = [
+  "+test=vector_hazards",
+  "+test=config_hazards",
+  "+test=reset_core",
+  "+test=traffic +seed=1",
+  "+test=traffic +seed=2",
+]
+
+# ---------------------------------------------------------------
 # Memories
 # ---------------------------------------------------------------
 [[macro]]
