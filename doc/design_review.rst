@@ -136,4 +136,16 @@ DR-19  high      A north strip of 8 um overflowed          The north strip is 15
                  every east-west route to the              10 um.
                  partitions' north pins must stay in
                  the strip.
+DR-20  medium    Idle event beats carried the head of a    The command link sends fragment       ``make bench``, every run in
+                 never-written queue entry. The            zero on a beat with no event for the  four states (eight of twelve
+                 partition shifts the forwarded vector     partition.                            runs failed before the fix)
+                 bit by the fragment even without a hit,
+                 so in four-state simulation the whole
+                 loaded vector became unknown.
+DR-21  low       In the first cycle of a partition reset   The interface states the exception.   Partition bench run
+                 ``hit_row`` and ``hit_bits`` can still    The top reads the hit word only with  reset_core, which checks
+                 hold an in-flight step's word while       ``hit_valid``, so the flops keep no   every other cycle of the
+                 ``hit_valid`` is low, against the         reset.                                reset
+                 interface, because their flops have no
+                 reset.
 =====  ========  ========================================  ====================================  ============================
