@@ -162,9 +162,10 @@ left in the lanes and queues is released in its first cycle, straight to the seq
 pending queue is empty. Its flow tag is written into the flow tag table at release. The next
 packet-end of the same context is accepted only after this one's load, so its tag write comes
 after the batch header has been loaded and waits for the header's read of the old tag where
-needed. Tag writes come at most every third cycle, and the completion unit reads the headers'
-tags in the free cycles (section 7). A held event stops its
-lane, and the Hagenia-RCE interface, section 6, states the context reuse distance at which full
+needed. Packet-ends are accepted at most every third cycle, but a packet-end that waited for its
+context's entries can be released in the same cycle in which the next one is accepted, and that
+one in its first cycle, so tag writes come at most every other cycle. The completion unit reads
+the headers' tags in the free cycles (section 7). A held event stops its lane, and the Hagenia-RCE interface, section 6, states the context reuse distance at which full
 rate is guaranteed.
 
 
@@ -663,9 +664,13 @@ moderate cell density and about 25 ps of setup margin for the extra capacitance.
 The ordering of events, packet-ends and loads, and the partition's bank and slot hazards, are
 checked by two Murphi models at the smallest size at which requests collide. The ordering model
 follows the north strip one core cycle at a time with two lanes, two partitions and two contexts.
-It checks that every event lands in the vector of its own packet, that no load is issued while an
-event of its packet is still in a lane register or steering queue, and that the state drains once
-the inputs stop. A message that a state does not expect is an error. The partition model follows
+It holds the RTL's own registers: lane entries with their closing and held flags, steering queues,
+the packet-end input register and ``end_ready``, the pending flags and queue, the load seen one
+cycle late, and the sequencer's batch slots for B = 6. It checks that every event lands in the
+vector of its own packet, that no load is issued while an event of its packet is still in a lane
+register or steering queue, that a second packet-end of a pending context is refused, that the
+flow tag is written at release after the previous load of its context, that tag writes are at
+least two cycles apart, and that traffic can always drain. A message that a state does not expect is an error. The partition model follows
 one partition's pipeline with a beat per cycle, with two contexts, two fragments, two slots and
 two step rows, the valid flags, the bank ports with old data on a collision, the slot-valid flags
 and the sequencer's beat rules. It checks that every load delivers exactly the bits of its own
@@ -673,25 +678,29 @@ packet and that every step compares exactly the slots of its batch.
 
 The partition model places an event's bank write at stage W, a load's bank read at stage R and a
 step's comparison at stage S, counted in cycles after the beat's input register. Both models run
-under Rumur on 8 threads with a limit of five minutes. The runs are listed below.
+under Rumur with a limit of five minutes. The runs are listed below, the ordering runs on one
+thread and the partition runs on eight.
 
 ==========================  ===============================================  =========  =====  ======
 Run                         Size                                             States     Time   Result
 ==========================  ===============================================  =========  =====  ======
-Ordering                    Steering queues of one entry, pending queue of   34,724     10 s   pass
-                            two
-Ordering, full queue        As above, pending queue of one entry             34,652     9 s    pass
+Ordering                    Lane registers and steering queues of one        53,094     88 s   pass
+                            entry
+Ordering, full queue        As above, pending queue of one entry             52,446     86 s   pass
 Partition                   W = 2, R = 2 with write forwarding, S = 3, one   2,376,800  36 s   pass
                             bank
 Partition, two banks        As above, the two fragments in two banks         988,600    19 s   pass
 Clear forwarding            W = 2, R = 3 with clear forwarding, S = 4        6,694,800  122 s  pass
 ==========================  ===============================================  =========  =====  ======
 
-The ordering model with the RTL's steering queues of two entries found no error in 458,964 states
-in the one run made, outside the model target, but took 406 s, over the limit. The ordering model leaves out
-the pending queue's eight entries and 128 contexts, the batch engine's timing (free or busy at
-random in each cycle), fragment values, the partitions' pipelines and the CONTROL enable. It
-treats a second packet-end of a context whose first is in flight as an error. The partition model
+With the RTL's steering queues of two entries the ordering model found no error in 572,320 states
+in 1,490 s on one thread, in the one run made outside the model target (``make ordering-deep``).
+With lane registers of two entries as well, as in the RTL, a run was stopped after 1,200 s and 2.2
+million states without an error, so that size is not settled. The ordering model leaves out 128
+contexts, the third and fourth lanes and partitions, the round-robin pointers, steps, credits,
+mask accesses, resets, the CONTROL enable, fragment values, the partitions' pipelines and the whole
+south strip. With two contexts at most two packet-ends are unloaded, so every B from 2 to 6 and
+every pending queue depth from 2 to 8 gives the same states. The partition model
 leaves out mask contents and mask accesses, for which a stall beat stands in, the fragment
 table's contents and its read-write order, more than two steps and configuration reads.
 
@@ -727,7 +736,9 @@ Writing the models forced the decisions below.
 * ``end_ready`` is computed from the registered packet-end input.
 * An empty pending queue is bypassed only when the sequencer can issue the load in that cycle.
 
-The ordering model describes the rule with a generation bit for each context. The RTL implements
-the same rule with the closing and held flags of section 4, and like the model it refuses a second
-packet-end of a pending context. The model was not rerun on the flag mechanism, so the flags and
-the flow tag write at release are covered by the testbench only.
+The ordering model fails as it should without either flag: ignoring the held flag lets an event
+of a later packet be written before the earlier packet's load (15,472 states), and ignoring the
+closing flags lets a packet-end leave while an event taken at the same edge is still in its lane
+(94 states). ``make model-bad`` runs both. A copy of the model that required three cycles between
+tag writes failed after 57,265 states, which corrected the tag write spacing in section 4 to every
+other cycle; the completion unit already assumed every other cycle.

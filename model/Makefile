@@ -4,7 +4,8 @@
 
 BUILD      := ../build/model
 RUMUR      := rumur
-RUMURFLAGS := --threads 8 --pack-state off
+THREADS    := 8
+RUMURFLAGS := --threads $(THREADS) --pack-state off
 CC         := cc
 CFLAGS     := -O2 -mcx16
 LIMIT      := 300
@@ -12,7 +13,7 @@ LIMIT      := 300
 # Batch size as built
 BATCH_CONTEXTS := $(shell sed -n 's/.*BATCH_CONTEXTS *= *\([0-9]*\).*/\1/p' ../rtl/rce_params.vh)
 
-.PHONY: model counterexamples cases clean
+.PHONY: model ordering partition ordering-deep model-bad counterexamples cases clean
 
 # ---------------------------------------------------------------
 # Configurations
@@ -21,8 +22,11 @@ BATCH_CONTEXTS := $(shell sed -n 's/.*BATCH_CONTEXTS *= *\([0-9]*\).*/\1/p' ../r
 # Each configuration is its model with some constants replaced.
 set = -e 's/^\(  $(1) *:\).*/\1 $(2);/'
 
-ORDERING            := $(call set,QUEUE_DEPTH,1)
-ORDERING_FULL_END   := $(call set,QUEUE_DEPTH,1) $(call set,PENDING_DEPTH,1)
+ORDERING_DEEP       := $(call set,BATCH_CONTEXTS,$(BATCH_CONTEXTS)) $(call set,LANE_DEPTH,1)
+ORDERING            := $(ORDERING_DEEP) $(call set,QUEUE_DEPTH,1)
+ORDERING_FULL_END   := $(ORDERING) $(call set,PENDING_DEPTH,1)
+NO_HELD_FLAG        := $(ORDERING) $(call set,HELD_FLAG,false)
+NO_CLOSING_FLAG     := $(ORDERING) $(call set,CLOSING_FLAG,false)
 
 PARTITION           := -e ''
 PARTITION_TWO_BANKS := $(call set,BANKS,2)
@@ -73,12 +77,26 @@ endef
 # Targets
 # ---------------------------------------------------------------
 
-model:
+model: ordering partition
+
+ordering:
 	$(call pass,ordering,ordering,$(ORDERING))
 	$(call pass,ordering_full_end,ordering,$(ORDERING_FULL_END))
+
+partition:
 	$(call pass,partition,partition,$(PARTITION))
 	$(call pass,partition_two_banks,partition,$(PARTITION_TWO_BANKS))
 	$(call pass,partition_clear,partition,$(PARTITION_CLEAR))
+
+# Steering queues of the RTL's depth, over the time limit of the model target
+ordering-deep: LIMIT := 1800
+ordering-deep:
+	$(call pass,ordering_deep,ordering,$(ORDERING_DEEP))
+
+# The ordering without one of its flags must fail.
+model-bad:
+	$(call fail,no_held_flag,ordering,$(NO_HELD_FLAG),invariant "event of a later packet written before the load" failed)
+	$(call fail,no_closing_flag,ordering,$(NO_CLOSING_FLAG),invariant "load issued while an event of its packet is in the north strip" failed)
 
 # Pipeline choices that must fail. Each run passes when its counterexample is found.
 counterexamples:
