@@ -36,8 +36,13 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch [dict get $grid_cut_
 # The memories' M4 supply pins run east to west, so M5 straps cross them
 define_pdn_grid -name memories -macro -cells $memory_column -voltage_domains CORE \
     -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+foreach {layer width spacing pitch offset} $memory_straps {
+    add_pdn_stripe -grid memories -layer $layer -width $width -spacing $spacing -pitch $pitch \
+        -offset $offset
+}
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch [dict get $grid_cut_pitch M6]
+add_pdn_connect -grid memories -layers {M7 M8}
 
 pdngen

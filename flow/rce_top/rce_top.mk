@@ -14,7 +14,7 @@ TOP_MACRO_LEFS := $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef)
 # Partition views from the partition flow. The top's stages follow their
 # content, and never rebuild them.
 PARTITION_LEF      ?= $(VIEW_DIR)/$(PARTITION).lef
-PARTITION_GDS      ?= $(VIEW_DIR)/$(PARTITION).gds
+PARTITION_GDS      ?= $(PARTITION_DIR)/final.gds
 PARTITION_SLOW_LIB ?= $(VIEW_DIR)/$(PARTITION)_slow.lib
 PARTITION_FAST_LIB ?= $(VIEW_DIR)/$(PARTITION)_fast.lib
 

@@ -76,15 +76,22 @@ set west_pins            {core_clk axi_clk core_rst_n axi_rst_n scan_en test_mod
 # ---------------------------------------------------------------
 # Layer, width, spacing inside a pair, pitch and offset from the core edge
 # to the centre of the first VDD strap. M8 and M9 carry the bump feed. Their
-# straps repeat every 10 um, so the bumps of each rail (50 um apart, VDD
-# from x 15 and y 15.5, VSS 25 um further in both axes) sit over a strap of
-# their own rail.
+# straps repeat every 5 um, the rails 2.5 um apart, so that each 16 um bump
+# pad (50 um apart, VDD from x 8 and y 15.5, VSS 25 um further in both
+# axes) lands on three M9 straps of its own rail.
 set grid_straps {
     M5 0.12  0.072 5.4  0.300
     M6 0.288 0.096 5.4  0.513
     M7 0.544 4.856 10.8 2.000
-    M8 1.6   3.4   10.0 4.960
-    M9 1.6   3.4   10.0 5.000
+    M8 1.4   1.1   5.0  4.960
+    M9 1.4   1.1   5.0  5.000
+}
+
+# Straps over the memory column. A memory's M4 supply bars feed it through
+# M5 straps across them, and M7 straps above carry the current to M8.
+set memory_straps {
+    M5 0.408 0.072 2.7  1.200
+    M7 0.544 0.500 3.0  1.000
 }
 
 # Via pitches that keep the upper via arrays within the spacing rules
