@@ -591,7 +591,11 @@ measures it with the channel widths, pin sides and macro orientations.
 
 Partitions route signals on M2 to M6 and have their supply pins on M6. The top routes signals on
 M2 to M7, and its grid reaches M8 and M9, which carry power only. The chip feeds each rail from
-bump pads of 16 um at a 50 um pitch on the M9 straps, and these are the top's power sources. The
+bump pads of 16 um at a 50 um pitch on the M9 straps, and these are the top's power sources. VDD
+pads are centred at x = 8 + 50i and y = 15.5 + 50j, and VSS pads 25 um further in both axes. M8
+and M9 straps repeat every 5 um with the rails 2.5 um apart, so each pad lands on three M9 straps
+of its rail. The memory column draws 4 mW at the west edge, so its memories get M5 straps every
+2.7 um across their M4 supply bars and M7 straps every 3 um above them. The
 static IR drop limit of 3% per rail is shared between the levels, because their drops add. A
 partition may drop 1.0% from its pins, and the top 2.0% from the bumps. The macro powers are
 those of section 10.
