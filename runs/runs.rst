@@ -28,6 +28,7 @@ r09  Upright macro row                  Detailed route   ..     ..      ..      
 r10  Pins between M5 tracks             Detailed route   ..     ..      ..              0         2       ..
 r11  Mask stacks 0.5 um apart           Final, sign-off  +58.1  0       +22.7/+4.5      0         0       46.17%
 r12  Input buffers, hold margin 25 ps   Final, sign-off  +68.4  0       +35.5/+14.7     0         0       46.40%
+r13  Same flow, rebuilt from synthesis  Final, sign-off  +68.4  0       +35.5/+14.7     0         0       46.40%
 ===  =================================  ===============  =====  ======  ==============  ========  ======  ======
 
 Notes on the rows:
@@ -44,6 +45,10 @@ Notes on the rows:
 - r12 passed every layout, timing and deck check of two whole sign-off runs, with the same
   slack figures, no DRC violation and 0.87% of IR drop. Its misses are the bench's mutant score
   and, in the second run, a bench that no longer builds for gate-level simulation (record 005).
+- r13 rebuilt the partition from synthesis on the flow of commit 058d4dd, after the flow
+  library's refactoring and the reset synchronizer change, which the partition does not use. Its
+  final DEF and netlist are byte-identical to r12's. Its whole sign-off run is given in record
+  006.
 
 2. Runs of rce_top
 ==================
@@ -70,6 +75,8 @@ t11  Margins 30 ps setup, 40 ps hold    Final            -14.6   -32.6    +27.8/
 t12  Margins 20 ps setup, 25 ps hold    Final            +19.8   0        +60.1/+23.0     0         0      76.72%
 t13  Bypass cells, shift hold, trial    Final            -46.9   -464.8   +58.9/+23.6     0         0      76.89%
 t14  Shift hold at the clock stage      Final            +17.1   0        +57.3/+23.3     0         0      76.88%
+t15  Fragment zero on idle beats        Final, sign-off  +9.9    0        +53.3/+7.0      0         0      76.74%
+t16  Memory and upper straps, bumps    Final            -1.2    -1.2     +53.0/+22.8     0         0      76.77%
 ===  =================================  ===============  ======  =======  ==============  ========  =====  ======
 
 Notes on the rows:
@@ -95,3 +102,9 @@ Notes on the rows:
 - t14 read +7.1 ps of setup, +16.7 ps of fast-corner hold and +53.0 ps of slow-corner hold in
   scan shift in sign-off, and passed the layout, timing, crossings and constraint checks. Its
   one miss there is the structure check on unread AXI inputs (record 106).
+- t15 ran on the RTL of commit 9b81216, in which the command link sends fragment zero on an
+  idle beat (23,466 cells and 7,138 registers). The flow's own figures after routing were
+  +3.6 ps of setup and +58.7 and +23.0 ps of hold; the row gives sign-off's. Its whole sign-off
+  run failed on IR drop at the memory column (record 107).
+- t16 has the grid of record 107 and gives the flow's figures after routing. The TNS shown is
+  the one endpoint at -1.2 ps.
