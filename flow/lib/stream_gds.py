@@ -52,5 +52,9 @@ for cell in result.top_cells():
 if errors:
     sys.exit(1)
 
-result.write(out_file)
+# No time stamps, so that the same DEF streams to the same bytes and a GDS
+# judged by sign-off stays the same file after a rebuild
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out_file, save_options)
 print(f"Stream: wrote {out_file}, {sum(1 for _ in result.each_cell())} cells")
