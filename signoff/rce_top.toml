@@ -8,17 +8,18 @@ design  = "designs/rce_top.json"
 # axi_clk is core_clk divided by two outside the block and arrives in phase
 related_clocks = [["core_clk", "axi_clk"]]
 
-# Folder of the partition's views, from the partition flow
+# Folders of the partition's views and of the top's layout, from the flow
 [vars]
 partition_views = "build/rce_partition/views"
+top_dir         = "build/rce_top"
 
 # ---------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------
 [files]
-synth = "build/rce_top/synth/rce_top.v"
-def   = "build/rce_top/final.def"
-gds   = "build/rce_top/final.gds"
+synth = "$top_dir/synth/rce_top.v"
+def   = "$top_dir/final.def"
+gds   = "$top_dir/final.gds"
 
 # ---------------------------------------------------------------
 # Modes

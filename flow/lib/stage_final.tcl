@@ -7,7 +7,9 @@ source flow/lib/reports.tcl
 source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/clock.tcl
 
-read_built_stage $::env(LEVEL_DIR)/5_route.odb
+# The routed database, or the ECO's where the level has one
+set routed_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_route"}]
+read_built_stage $::env(LEVEL_DIR)/$routed_stage.odb
 
 # Fill every gap in the rows, which sign-off needs for the wells. Plain
 # fillers only, since decap cells placed after routing can break spacing to

@@ -25,6 +25,10 @@ set clock_max_skew       30
 set setup_margin         20
 set hold_margin          25
 
+# ECO on the routed database. The flow's extraction read setup about 5 ps
+# better than sign-off's on run t16, so the ECO aims above that.
+set eco_setup_margin     15
+
 # Output port buffers
 # The ready and valid outputs leave through the reset gates, and sign-off
 # wants a buffer between logic and every port that switches. Ports driven

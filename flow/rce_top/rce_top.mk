@@ -66,9 +66,15 @@ $(TOP_DIR)/5_route.odb: private THREADS := $(ROUTE_THREADS)
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_global_route.odb $(call stamp,top_route,$(ROUTE_SCRIPTS) $(TOP_CORNER_SETTINGS))
 	$(call layout_stage,flow/lib/stage_route.tcl,$(TOP_DIR)/5_route.log,$(top_corner_env))
 
+# Setup ECO on the routed database: cells on the failing paths are resized
+# and their nets routed again
+ECO_SCRIPTS := $(addprefix flow/lib/,stage_eco.tcl read_design.tcl reports.tcl)
+$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_route.odb $(call stamp,top_eco,$(ECO_SCRIPTS) $(TOP_CORNER_SETTINGS))
+	$(call layout_stage,flow/lib/stage_eco.tcl,$(TOP_DIR)/5_eco.log,$(top_corner_env))
+
 # Fill, final database, netlist and parasitics
-$(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb $(call stamp,top_final,$(FINAL_SCRIPTS) $(TOP_CORNER_SETTINGS))
-	$(call layout_stage,flow/lib/stage_final.tcl,$(TOP_DIR)/final.log,$(top_corner_env))
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_eco.odb $(call stamp,top_final,$(FINAL_SCRIPTS) $(TOP_CORNER_SETTINGS))
+	$(call layout_stage,flow/lib/stage_final.tcl,$(TOP_DIR)/final.log,$(top_corner_env) ROUTED_STAGE=5_eco)
 
 # GDS with the partition's layout in its four places. The memories have no
 # layout in the kit and stay empty cells. The partition's LEF is named in
@@ -87,7 +93,7 @@ $(TOP_DIR)/%.png: $(TOP_DIR)/%.odb flow/lib/picture.tcl
 $(TOP_DIR)/reports/checks.rpt: $(TOP_DIR)/2_place.odb $(CHECK_SCRIPTS)
 	$(call layout_stage,flow/lib/stage_checks.tcl,$(TOP_DIR)/checks.log,$(top_env) STAGE=2_place)
 
-.PHONY: top top-synth top-floorplan top-place top-checks top-clock top-global-route top-route top-final
+.PHONY: top top-synth top-floorplan top-place top-checks top-clock top-global-route top-route top-eco top-final
 top-synth: $(TOP_DIR)/synth/$(TOP).v
 top-floorplan: $(TOP_DIR)/1_floorplan.odb $(TOP_DIR)/1_floorplan.png
 top-place: $(TOP_DIR)/2_place.odb $(TOP_DIR)/2_place.png
@@ -95,6 +101,7 @@ top-checks: $(TOP_DIR)/reports/checks.rpt
 top-clock: $(TOP_DIR)/3_clock.odb
 top-global-route: $(TOP_DIR)/4_global_route.odb
 top-route: $(TOP_DIR)/5_route.odb
+top-eco: $(TOP_DIR)/5_eco.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 top: top-final top-checks
 
