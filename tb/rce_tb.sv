@@ -13,6 +13,7 @@ module rce_tb;
   localparam int RULES         = 1024;
   localparam int FRAGMENTS     = 1024;
   localparam int LATENCY_LIMIT = 82;
+  localparam int ALERT_CAPACITY = 67;
 
   localparam logic [15:0] ADDR_CONTROL      = 16'h0000;
   localparam logic [15:0] ADDR_STATUS       = 16'h0004;
@@ -2102,6 +2103,65 @@ module rce_tb;
     generator_close();
     drain();
     check_counters();
+    write_across_release();
+    check_counters();
+  endtask
+
+  // An action word written with its address and data taken during a core
+  // reset, released 0 to 7 cycles after the write is posted, on either
+  // axi_clk phase. Some of these writes reach the core in the first cycle
+  // after the reset ends. Either response is allowed, but OKAY must store
+  // the write's own data and SLVERR nothing.
+  task automatic write_across_release();
+    int          rule;
+    int          id;
+    longint      release_edge;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int          refused;
+    rule = -1;
+    for (int r = RULES - 1; r >= 0 && rule < 0; r--)
+      if (model_action_known[r] && !model_action[r][31] && !(r inside {active_rules}))
+        rule = r;
+    if (rule < 0) begin
+      fail("bench: no disabled rule for the writes across the core reset release");
+      return;
+    end
+    refused = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int lead = 0; lead < 8; lead++) begin
+        old_value = {1'b0, 7'(16 * phase + lead), 24'h5A_0F00};
+        new_value = {1'b0, 7'(16 * phase + lead), 24'hA5_70FF};
+        axi_write(ADDR_ACTION + 16'(4 * rule), old_value);
+        wait_mid_cycle();
+        core_rst_n = 1'b0;
+        scoreboard_core_reset();
+        wait_cycles(4);
+        while ((cycle + lead) % 2 != phase)
+          @(tick);
+        id = axi_post(1'b1, ADDR_ACTION + 16'(4 * rule), new_value, 32'h0, OKAY, 1'b0);
+        repeat (lead)
+          @(tick);
+        wait_mid_cycle();
+        core_rst_n    = 1'b1;
+        release_guard = 4;
+        release_edge  = cycle;
+        axi_wait(id);
+        if (axi_result_response[id] == SLVERR) begin
+          refused++;
+          if (axi_address_edge[id] > release_edge + 9)
+            fail($sformatf("action write taken %0d cycles after the core reset release got SLVERR",
+                           axi_address_edge[id] - release_edge));
+        end else if (axi_result_response[id] != OKAY) begin
+          fail($sformatf("action write across the core reset release: response %0d", axi_result_response[id]));
+        end
+        void'(post_read(ADDR_ACTION + 16'(4 * rule)));
+        axi_wait_all();
+      end
+    end
+    $display("writes across the core reset release: %0d of 16 refused", refused);
+    if (refused == 0 || refused == 16)
+      fail("bench: the writes across the core reset release did not meet its end");
   endtask
 
   // ---------------------------------------------------------------
@@ -2362,6 +2422,132 @@ module rce_tb;
     model_axi_response(1'b1, address, new_value, write_response);
   endtask
 
+  // Read response held with s_axi_rready low while the next access, a
+  // write or a read, is offered. Nothing of the next access may be taken
+  // before the held response transfers, and the held response must keep
+  // its value.
+  task automatic axi_held_read(logic [15:0] address, logic next_write, logic [15:0] next_address,
+                               logic [31:0] next_data, int hold_cycles);
+    logic [31:0] held_value;
+    logic [31:0] held_compare;
+    logic [31:0] next_value;
+    logic [31:0] next_compare;
+    longint      rvalid_edge;
+    longint      r_edge;
+    longint      next_edge;
+    longint      done_edge;
+    logic [33:0] held_read;
+    logic [33:0] next_read;
+    logic [1:0]  write_response;
+    int          guard;
+    axi_wait_all();
+    model_read(address, held_value, held_compare);
+    while (!axi_edge)
+      @(tick);
+    axi_hold      = 1'b1;
+    s_axi_araddr  = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_rready  = 1'b0;
+    rvalid_edge = 0;
+    r_edge      = 0;
+    next_edge   = 0;
+    done_edge   = 0;
+    guard       = 0;
+    while (done_edge == 0 && guard < 600) begin
+      @(tick);
+      guard++;
+      if (!axi_edge)
+        continue;
+
+      // held read
+      if (axi_ar_hs && rvalid_edge == 0)
+        s_axi_arvalid = 1'b0;
+      if (s_axi_rvalid && rvalid_edge == 0) begin
+        rvalid_edge = cycle;
+        if (next_write) begin
+          s_axi_awaddr  = next_address;
+          s_axi_awvalid = 1'b1;
+          s_axi_wdata   = next_data;
+          s_axi_wstrb   = 4'hF;
+          s_axi_wvalid  = 1'b1;
+          s_axi_bready  = 1'b1;
+        end else begin
+          s_axi_araddr  = next_address;
+          s_axi_arvalid = 1'b1;
+        end
+      end
+      if (axi_r_hs && r_edge == 0) begin
+        r_edge       = cycle;
+        held_read    = axi_last_read;
+        s_axi_rready = 1'b0;
+      end else if (rvalid_edge != 0 && r_edge == 0 && cycle >= rvalid_edge + 2 * hold_cycles) begin
+        s_axi_rready = 1'b1;
+      end
+
+      // next access
+      if (rvalid_edge != 0 && (axi_aw_hs || axi_w_hs || axi_ar_hs)) begin
+        if (next_edge == 0)
+          next_edge = cycle;
+        if (r_edge == 0)
+          fail($sformatf("%s of the next access taken at edge %0d while the read response of %04h waited (valid since %0d)",
+                         choose(next_write, "write address or data", "read address"), cycle, address,
+                         rvalid_edge));
+      end
+      if (axi_aw_hs && rvalid_edge != 0)
+        s_axi_awvalid = 1'b0;
+      if (axi_w_hs && rvalid_edge != 0)
+        s_axi_wvalid = 1'b0;
+      if (axi_ar_hs && rvalid_edge != 0) begin
+        s_axi_arvalid = 1'b0;
+        s_axi_rready  = 1'b1;
+      end
+      if (axi_b_hs) begin
+        done_edge      = cycle;
+        write_response = axi_last_write_response;
+      end
+      if (axi_r_hs && r_edge != cycle) begin
+        done_edge = cycle;
+        next_read = axi_last_read;
+      end
+      axi_aw_hs = 1'b0;
+      axi_w_hs  = 1'b0;
+      axi_b_hs  = 1'b0;
+      axi_ar_hs = 1'b0;
+      axi_r_hs  = 1'b0;
+    end
+    s_axi_bready  = 1'b0;
+    s_axi_rready  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    axi_hold      = 1'b0;
+    $display("read of %04h held from edge %0d to %0d, next %s of %04h taken at %0d, done at %0d",
+             address, rvalid_edge, r_edge, choose(next_write, "write", "read"), next_address, next_edge, done_edge);
+    if (guard >= 600) begin
+      fail($sformatf("held read of %04h: not all transfers completed", address));
+      return;
+    end
+    if (held_read[33:32] != OKAY)
+      fail($sformatf("held read of %04h: response %0d, expected OKAY", address, held_read[33:32]));
+    else if ((held_read[31:0] & held_compare) != (held_value & held_compare))
+      fail($sformatf("held read of %04h: data %08h, expected %08h", address, held_read[31:0], held_value));
+    if (next_write) begin
+      if (write_response != OKAY)
+        fail($sformatf("write of %04h after a held read: response %0d", next_address, write_response));
+      model_axi_response(1'b1, next_address, next_data, write_response);
+    end else begin
+      model_read(next_address, next_value, next_compare);
+      if (next_read[33:32] != OKAY)
+        fail($sformatf("read of %04h after a held read: response %0d", next_address, next_read[33:32]));
+      else if ((next_read[31:0] & next_compare) != (next_value & next_compare))
+        fail($sformatf("read of %04h after a held read: data %08h, expected %08h", next_address,
+                       next_read[31:0], next_value));
+    end
+  endtask
+
   task automatic run_config();
     int          pool_b [4][$];
     int          rules_a [$];
@@ -2373,6 +2559,7 @@ module rce_tb;
     int          same_fragment;
     int          first_bit;
     int          shift;
+    int          quiet_fragment;
     logic [31:0] value;
     logic [1:0]  response;
     logic [255:0] mask;
@@ -2509,6 +2696,7 @@ module rce_tb;
     axi_read_write_together(ADDR_FRAGMENT + 16'(4 * fragment), 32'h0056_789A, 2);
     void'(post_read(ADDR_FRAGMENT + 16'(4 * fragment)));
     axi_wait_all();
+    quiet_fragment = fragment;
 
     // Error responses and STATUS
     void'(axi_post(1'b0, 16'h0800, 32'h0, 32'h0, DECERR, 1'b1));
@@ -2530,6 +2718,19 @@ module rce_tb;
     model_fragment[fragment] = model_fragment[fragment] | 32'h4000_0000;
     void'(post_read(ADDR_FRAGMENT + 16'(4 * fragment)));
     void'(post_read(ADDR_FRAGMENT + 16'(4 * fragment + 2)));
+    axi_wait_all();
+
+    // Read responses held back, the next access offered meanwhile; the
+    // core's last response was an error before each STATUS read
+    void'(axi_post(1'b0, 16'h0800, 32'h0, 32'h0, DECERR, 1'b1));
+    axi_held_read(ADDR_STATUS, 1'b1, ADDR_FRAGMENT + 16'(4 * quiet_fragment), 32'h0024_6801, 4);
+    void'(axi_post(1'b1, ADDR_PACKET_COUNT, 32'h5, 32'h0, SLVERR, 1'b1));
+    axi_held_read(ADDR_STATUS, 1'b0, ADDR_FRAGMENT + 16'(4 * quiet_fragment), 32'h0, 4);
+    axi_held_read(ADDR_FRAGMENT + 16'(4 * quiet_fragment), 1'b0, ADDR_INFO, 32'h0, 3);
+    axi_held_read(ADDR_FRAGMENT + 16'(4 * quiet_fragment), 1'b1, ADDR_FRAGMENT + 16'(4 * quiet_fragment),
+                  32'h0013_5790, 3);
+    void'(post_read(ADDR_FRAGMENT + 16'(4 * quiet_fragment)));
+    void'(post_write(ADDR_STATUS, 32'h7));
     axi_wait_all();
     wait_cycles(300);
 
@@ -2636,6 +2837,8 @@ module rce_tb;
     int rule;
     int k;
     longint start;
+    logic [31:0] value;
+    logic [1:0]  response;
     cycle_limit = 400000;
     for (int p = 0; p < 4; p++) begin
       common.push_back(256 * p + 1);
@@ -2663,6 +2866,13 @@ module rce_tb;
     if (alerts_received != 0)
       fail("alert taken while alert_ready was low");
     $display("backpressure: %0d alerts waiting with alert_ready low", outstanding_alerts());
+    // More alerts wait than the alert queue holds, so it is full
+    if (outstanding_alerts() <= ALERT_CAPACITY)
+      fail("bench: too few alerts waiting to fill the alert queue");
+    axi_read(ADDR_ALERT_COUNT, value, response);
+    if (response != OKAY || value != 32'(alerts_since_reset + ALERT_CAPACITY))
+      fail($sformatf("ALERT_COUNT %0d (response %0d) with the alert queue full, expected %0d", value, response,
+                     alerts_since_reset + ALERT_CAPACITY));
     sink_mode    = 1;
     sink_percent = 30;
     drain();
