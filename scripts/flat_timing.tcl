@@ -156,10 +156,10 @@ foreach macro {fakeram7_256x32 fakeregfile_128x64 fakeram7_64x256} {
 # ---------------------------------------------------------------
 # Parasitic annotation
 # ---------------------------------------------------------------
-# A driver without a load may have no net in the extraction. Such drivers
-# (the unread half of the flow tag memory, a tie cell in each partition,
-# unread AXI inputs) are counted apart. A name that can't be found again
-# counts as loaded.
+# A driver without a load, or without any net, may have no net in the
+# extraction. Such drivers (the unread half of the flow tag memory, a tie
+# cell in each partition, unread AXI inputs, an adder's unused output) are
+# counted apart. A name that can't be found again counts as loaded.
 report_parasitic_annotation -report_unannotated > $out_dir/annotation.rpt
 set report [open $out_dir/annotation.rpt]
 set section ""
@@ -172,10 +172,13 @@ foreach line [split [read $report] "\n"] {
     if {![regexp {^\s+(\S.*)$} $line -> name] || $section eq ""} continue
     set driver [get_pins -quiet $name]
     if {![llength $driver]} { set driver [get_ports -quiet $name] }
-    set net [expr {[llength $driver] == 1 ? [get_nets -quiet -of_objects $driver] : ""}]
-    if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
-        incr unloaded
-        continue
+    if {[llength $driver] == 1} {
+        set net [get_nets -quiet -of_objects $driver]
+        if {![llength $net] || ([llength $net] == 1 &&
+                [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2)} {
+            incr unloaded
+            continue
+        }
     }
     lappend $section $name
 }
