@@ -25,8 +25,9 @@ set clock_max_skew       30
 set setup_margin         20
 set hold_margin          25
 
-# ECO on the routed database. The flow's extraction read setup about 5 ps
-# better than sign-off's on run t16, so the ECO aims above that.
+# ECO on the routed database. The flow's extraction read the event input
+# paths up to 12 ps better than sign-off's (runs t16 and t17), so the ECO
+# aims above that.
 set eco_setup_margin     15
 
 # Output port buffers

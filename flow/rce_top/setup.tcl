@@ -82,7 +82,7 @@ set west_pins            {core_clk axi_clk core_rst_n axi_rst_n scan_en test_mod
 set grid_straps {
     M5 0.12  0.072 5.4  0.300
     M6 0.288 0.096 5.4  0.513
-    M7 0.544 4.856 10.8 2.000
+    M7 0.544 2.156 5.4  2.000
     M8 1.4   1.1   5.0  4.960
     M9 1.4   1.1   5.0  5.000
 }
