@@ -76,7 +76,9 @@ t12  Margins 20 ps setup, 25 ps hold    Final            +19.8   0        +60.1/
 t13  Bypass cells, shift hold, trial    Final            -46.9   -464.8   +58.9/+23.6     0         0      76.89%
 t14  Shift hold at the clock stage      Final            +17.1   0        +57.3/+23.3     0         0      76.88%
 t15  Fragment zero on idle beats        Final, sign-off  +9.9    0        +53.3/+7.0      0         0      76.74%
-t16  Memory and upper straps, bumps    Final            -1.2    -1.2     +53.0/+22.8     0         0      76.77%
+t16  Memory and upper straps, bumps    Final, sign-off  -6.3    -37.6    +57.2/+10.2     0         0      76.77%
+t17  Setup ECO on t16                  Final, sign-off  -4.0    -5.7     ../..           0         0      76.77%
+t18  M7 straps every 5.4 um            Final, sign-off  +12.4   0        +58.0/+19.6     0         0      76.76%
 ===  =================================  ===============  ======  =======  ==============  ========  =====  ======
 
 Notes on the rows:
@@ -106,5 +108,12 @@ Notes on the rows:
   idle beat (23,466 cells and 7,138 registers). The flow's own figures after routing were
   +3.6 ps of setup and +58.7 and +23.0 ps of hold; the row gives sign-off's. Its whole sign-off
   run failed on IR drop at the memory column (record 107).
-- t16 has the grid of record 107 and gives the flow's figures after routing. The TNS shown is
-  the one endpoint at -1.2 ps.
+- t16 has the grid of record 107. The flow read -1.2 ps of setup after routing, and sign-off
+  -6.3 ps on twelve event input paths. Its whole sign-off run failed on that setup and on IR
+  drop at the partitions (record 108).
+- t17 is t16 with the setup ECO stage, which resized 49 cells; the flow then read +8.6 ps and
+  sign-off -4.0 ps on four endpoints (hold was not rerun in sign-off's layout checks).
+- t18 doubles the M7 straps of the top grid, from every 10.8 um to every 5.4 um, which feed the
+  partitions' M6 supply pins, and has the ECO stage, which found nothing to repair. The flow read
+  +16.6 ps after routing and sign-off's layout checks +12.4 ps of setup and +19.6 ps of hold at
+  FF. Global routing left 4 tracks on 4 edges within the detailed router's share.
