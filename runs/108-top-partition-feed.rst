@@ -52,7 +52,11 @@ setup after routing, and the ECO stage found nothing to repair. Sign-off's layou
    PASS  power        4 of 4 items passed, 876 s
    PASS  ir           2 of 2 items passed, 1354 s
 
-with +12.4 ps of setup at SS, +19.6 ps of hold at FF in ``func`` and ``shift``, and 1.83% on VDD
-and 1.66% on VSS. The clock check of that run had not ended when this record was written.
+   PASS  clocks       16 of 16 items passed, 1827 s
+   SIGNOFF PARTIAL rce_top (not signed off): 10 passed
+
+with +12.4 ps of setup at SS, +19.6 ps of hold at FF in ``func`` and ``shift``, 1.83% on VDD and
+1.66% on VSS, and 249 mW of power with the four partitions counted. The placement, grid, routing,
+macro, crossing and electrical checks of that run passed as well.
 
 A whole run of t18 has not been made.
