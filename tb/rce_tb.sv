@@ -602,6 +602,11 @@ module rce_tb;
       end
       default: axi_state = 0;
     endcase
+    clear_axi_handshakes();
+  endfunction
+
+  // Handshakes seen at the last axi_clk edge, taken
+  function automatic void clear_axi_handshakes();
     axi_aw_hs = 1'b0;
     axi_w_hs  = 1'b0;
     axi_b_hs  = 1'b0;
@@ -2384,11 +2389,7 @@ module rce_tb;
         r_edge = cycle;
         read   = axi_last_read;
       end
-      axi_aw_hs = 1'b0;
-      axi_w_hs  = 1'b0;
-      axi_b_hs  = 1'b0;
-      axi_ar_hs = 1'b0;
-      axi_r_hs  = 1'b0;
+      clear_axi_handshakes();
       if (guard == 2 && order == 1) begin
         s_axi_awvalid = 1'b1;
         s_axi_wvalid  = 1'b1;
@@ -2512,11 +2513,7 @@ module rce_tb;
         done_edge = cycle;
         next_read = axi_last_read;
       end
-      axi_aw_hs = 1'b0;
-      axi_w_hs  = 1'b0;
-      axi_b_hs  = 1'b0;
-      axi_ar_hs = 1'b0;
-      axi_r_hs  = 1'b0;
+      clear_axi_handshakes();
     end
     s_axi_bready  = 1'b0;
     s_axi_rready  = 1'b0;
