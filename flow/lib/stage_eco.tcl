@@ -11,12 +11,9 @@ read_built_stage $::env(LEVEL_DIR)/5_route.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 
-# Extracted wires at both corners
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(LEVEL_DIR)/5_route_eco_before.spef
-read_spef -corner slow $::env(LEVEL_DIR)/5_route_eco_before.spef
-read_spef -corner fast $::env(LEVEL_DIR)/5_route_eco_before.spef
-report_stage 5_eco_before
+# The routing stage's extraction of this database, at both corners
+read_spef -corner slow $::env(LEVEL_DIR)/5_route.spef
+read_spef -corner fast $::env(LEVEL_DIR)/5_route.spef
 
 # Global routes of the design as routed, so that only changed nets are
 # routed again
