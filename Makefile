@@ -7,7 +7,10 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD   := build
+# Layout stages repeat exactly only at a fixed thread count, so sign-off runs
+# take a count of their own.
 THREADS := 4
+SIGNOFF_THREADS ?= $(THREADS)
 
 # ---------------------------------------------------------------
 # Kit
@@ -247,7 +250,7 @@ ci-partition: $(PARTITION_DIR)/reports/checks.rpt check-floorplan check-floorpla
 ci-equiv: partition-equiv
 
 ci-early: $(PARTITION_DIR)/2_place.odb
-	signoff run signoff/$(PARTITION).toml --early $(PARTITION_DIR)/2_place.def -j $(THREADS) \
+	signoff run signoff/$(PARTITION).toml --early $(PARTITION_DIR)/2_place.def -j $(SIGNOFF_THREADS) \
 	  --out $(BUILD)/signoff_early_partition
 
 # ---------------------------------------------------------------
@@ -259,7 +262,7 @@ PARTITION_LAYOUT_CHECKS := slack,electrical,clocks,placement,macros,grid,routing
 
 .PHONY: signoff-partition-layout signoff-partition
 signoff-partition-layout: partition-final
-	signoff run signoff/$(PARTITION).toml --only $(PARTITION_LAYOUT_CHECKS) -j $(THREADS) \
+	signoff run signoff/$(PARTITION).toml --only $(PARTITION_LAYOUT_CHECKS) -j $(SIGNOFF_THREADS) \
 	  --out $(BUILD)/signoff_partition_layout
 
 # The whole run writes to the command's own folder, where the top's level
@@ -267,7 +270,7 @@ signoff-partition-layout: partition-final
 SIGNOFF_FLAGS ?=
 signoff-partition: partition-final partition-views
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PARTITION) \
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PARTITION) \
 	  | tee $(BUILD)/signoff/$(PARTITION).log
 
 # ---------------------------------------------------------------
@@ -335,9 +338,9 @@ ci:
 # counts only the runs that its configuration selects, so it is checked too.
 .PHONY: ci-function
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
 	  --out $(BUILD)/ci/function_top
-	signoff run signoff/$(PARTITION).toml --only coverage -j $(THREADS) \
+	signoff run signoff/$(PARTITION).toml --only coverage -j $(SIGNOFF_THREADS) \
 	  --out $(BUILD)/ci/coverage_partition
 
 # ---------------------------------------------------------------

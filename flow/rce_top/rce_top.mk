@@ -112,10 +112,10 @@ top: top-final top-checks
 # with the partition's views.
 .PHONY: ci-early-top top-early-placed
 ci-early-top: $(TOP_DIR)/synth/$(TOP).v
-	signoff run signoff/$(TOP).toml --early $< -j $(THREADS) --out $(BUILD)/signoff_early_top
+	signoff run signoff/$(TOP).toml --early $< -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff_early_top
 
 top-early-placed: $(TOP_DIR)/2_place.odb
-	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/2_place.def -j $(THREADS) \
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/2_place.def -j $(SIGNOFF_THREADS) \
 	  --out $(BUILD)/signoff_early_top_placed
 
 # ---------------------------------------------------------------
@@ -127,9 +127,9 @@ TOP_LAYOUT_CHECKS := slack,electrical,clocks,placement,macros,grid,routing,cross
 
 .PHONY: signoff-top-layout signoff-top
 signoff-top-layout: top-final
-	signoff run signoff/$(TOP).toml --only $(TOP_LAYOUT_CHECKS) -j $(THREADS) --out $(BUILD)/signoff_top_layout
+	signoff run signoff/$(TOP).toml --only $(TOP_LAYOUT_CHECKS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff_top_layout
 
 signoff-top: top-final
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) \
 	  | tee $(BUILD)/signoff/$(TOP).log
