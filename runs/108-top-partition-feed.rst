@@ -59,4 +59,4 @@ with +12.4 ps of setup at SS, +19.6 ps of hold at FF in ``func`` and ``shift``, 
 1.66% on VSS, and 249 mW of power with the four partitions counted. The placement, grid, routing,
 macro, crossing and electrical checks of that run passed as well.
 
-A whole run of t18 has not been made.
+The whole run of t18 is given in record 109.

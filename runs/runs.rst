@@ -56,7 +56,7 @@ Notes on the rows:
 Each row is one run of the top's layout flow, with the partition's abstract and timing views
 (stand-in views in t01), in the same units as the partition's table. Area is the utilization of
 the top's core by cells, taps, memories and partitions. Runs t07 and t08 were trials from the
-same netlist as t06. Records 101 to 106 give the causes and fixes.
+same netlist as t06. Records 101 to 109 give the causes, fixes and whole sign-off runs.
 
 ===  =================================  ===============  ======  =======  ==============  ========  =====  ======
 Run  Change                             Stage reached    WNS     TNS      Hold WNS SS/FF  Overflow  DRC    Area
@@ -116,4 +116,6 @@ Notes on the rows:
 - t18 doubles the M7 straps of the top grid, from every 10.8 um to every 5.4 um, which feed the
   partitions' M6 supply pins, and has the ECO stage, which found nothing to repair. The flow read
   +16.6 ps after routing and sign-off's layout checks +12.4 ps of setup and +19.6 ps of hold at
-  FF. Global routing left 4 tracks on 4 edges within the detailed router's share.
+  FF. Global routing left 4 tracks on 4 edges within the detailed router's share. Its whole
+  sign-off run passed every check with the same slack, and IR drop of 1.83% and 1.66% (record
+  109).

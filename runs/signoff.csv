@@ -24,16 +24,16 @@ rce_top,bench_first_alert_latency_cycles,79
 rce_top,bench_partition_event_rate_pct,100
 rce_top,bench_random_event_rate_pct,84.74
 rce_top,bench_reuse_event_rate_pct,5.94
-rce_top,cell_area_um2,5184.28
+rce_top,cell_area_um2,5168.86
 rce_top,core_area_um2,129041
 rce_top,die_area_um2,129911
 rce_top,excepted_endpoints,136
 rce_top,exceptions,12
-rce_top,hold_slack_ns,0.010222
+rce_top,hold_slack_ns,0.019563
 rce_top,max_delays_ns,2.727
 rce_top,period_ns,0.909
-rce_top,power_mw,248.809
-rce_top,setup_slack_ns,-0.006258
+rce_top,power_mw,248.987
+rce_top,setup_slack_ns,0.01236
 rce_top,synth_cells,23459
 rce_top,timed_endpoints,30142
-rce_top,wire_length_um,374868
+rce_top,wire_length_um,374516
