@@ -98,3 +98,20 @@ the partition's LEF and fast view) are byte-identical to those of section 1 and 
 the figures that both runs wrote to the table of sign-off runs equal the committed ones. The
 clone had no locked limits to compare, so its lock check was not applicable; the run of section
 1 passed it. The project's checks and their bad inputs passed in the same run.
+
+5. A second draw of DRC windows
+===============================
+
+Sign-off's DRC deck runs on a sample of windows. A second draw (``--only drc --seed 2``, each in
+a folder of its own) on the same layouts passed at both levels:
+
+.. code-block:: text
+
+   rce_top        PASS  drc  3 of 3 items passed, 3744 s
+                          note: the deck ran on 276 of the die's 1377 windows; --seed draws others
+                          note: 377818 markers lie in 16 rules that stock blocks break too, and are not judged
+   rce_partition  PASS  drc  3 of 3 items passed, 1246 s
+                          note: the deck ran on 50 of the die's 247 windows; --seed draws others
+                          note: 21875 markers lie in 11 rules that stock blocks break too, and are not judged
+
+Whether the two draws share windows was not checked; no run has covered every window.
