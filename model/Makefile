@@ -13,7 +13,7 @@ LIMIT      := 300
 # Batch size as built
 BATCH_CONTEXTS := $(shell sed -n 's/.*BATCH_CONTEXTS *= *\([0-9]*\).*/\1/p' ../rtl/rce_params.vh)
 
-.PHONY: model ordering partition ordering-deep model-bad counterexamples cases clean
+.PHONY: model ordering partition ordering-deep ordering-lanes model-bad counterexamples cases clean
 
 # ---------------------------------------------------------------
 # Configurations
@@ -25,6 +25,7 @@ set = -e 's/^\(  $(1) *:\).*/\1 $(2);/'
 ORDERING_DEEP       := $(call set,BATCH_CONTEXTS,$(BATCH_CONTEXTS)) $(call set,LANE_DEPTH,1)
 ORDERING            := $(ORDERING_DEEP) $(call set,QUEUE_DEPTH,1)
 ORDERING_FULL_END   := $(ORDERING) $(call set,PENDING_DEPTH,1)
+ORDERING_LANES      := $(call set,BATCH_CONTEXTS,$(BATCH_CONTEXTS)) -e '/^liveness/,/;$$/d'
 NO_HELD_FLAG        := $(ORDERING) $(call set,HELD_FLAG,false)
 NO_CLOSING_FLAG     := $(ORDERING) $(call set,CLOSING_FLAG,false)
 
@@ -92,6 +93,13 @@ partition:
 ordering-deep: LIMIT := 1800
 ordering-deep:
 	$(call pass,ordering_deep,ordering,$(ORDERING_DEEP))
+
+# Lanes and queues of the RTL's depth, without the liveness property, on four
+# threads. It has not finished within its three hours.
+ordering-lanes: LIMIT := 10800
+ordering-lanes: RUMURFLAGS := --threads 4 --pack-state off
+ordering-lanes:
+	$(call pass,ordering_lanes,ordering,$(ORDERING_LANES))
 
 # The ordering without one of its flags must fail.
 model-bad:
