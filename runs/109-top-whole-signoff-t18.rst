@@ -115,3 +115,18 @@ a folder of its own) on the same layouts passed at both levels:
                           note: 21875 markers lie in 11 rules that stock blocks break too, and are not judged
 
 Whether the two draws share windows was not checked; no run has covered every window.
+
+6. Runs with the release bars
+=============================
+
+Both levels were run whole with ``--release`` on the same layouts and the files of commit
+62348e6, each into a folder of its own, the partition on three cores and the top on seven. Both
+passed, and the record check compared every recorded figure:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rce_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  drc          3 of 3 items passed, 5358 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS rce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
