@@ -5,7 +5,7 @@
 BUILD      := ../build/model
 RUMUR      := rumur
 THREADS    := 8
-RUMURFLAGS := --threads $(THREADS) --pack-state off
+RUMURFLAGS  = --threads $(THREADS) --pack-state off
 CC         := cc
 CFLAGS     := -O2 -mcx16
 LIMIT      := 300
@@ -22,10 +22,11 @@ BATCH_CONTEXTS := $(shell sed -n 's/.*BATCH_CONTEXTS *= *\([0-9]*\).*/\1/p' ../r
 # Each configuration is its model with some constants replaced.
 set = -e 's/^\(  $(1) *:\).*/\1 $(2);/'
 
-ORDERING_DEEP       := $(call set,BATCH_CONTEXTS,$(BATCH_CONTEXTS)) $(call set,LANE_DEPTH,1)
+ORDERING_BUILT      := $(call set,BATCH_CONTEXTS,$(BATCH_CONTEXTS))
+ORDERING_DEEP       := $(ORDERING_BUILT) $(call set,LANE_DEPTH,1)
 ORDERING            := $(ORDERING_DEEP) $(call set,QUEUE_DEPTH,1)
 ORDERING_FULL_END   := $(ORDERING) $(call set,PENDING_DEPTH,1)
-ORDERING_LANES      := $(call set,BATCH_CONTEXTS,$(BATCH_CONTEXTS)) -e '/^liveness/,/;$$/d'
+ORDERING_LANES      := $(ORDERING_BUILT) -e '/^liveness/,/;$$/d'
 NO_HELD_FLAG        := $(ORDERING) $(call set,HELD_FLAG,false)
 NO_CLOSING_FLAG     := $(ORDERING) $(call set,CLOSING_FLAG,false)
 
@@ -95,9 +96,9 @@ ordering-deep:
 	$(call pass,ordering_deep,ordering,$(ORDERING_DEEP))
 
 # Lanes and queues of the RTL's depth, without the liveness property, on four
-# threads. It has not finished within its three hours.
+# threads. A run of this model outside make was stopped after 8,561 s, unfinished.
 ordering-lanes: LIMIT := 10800
-ordering-lanes: RUMURFLAGS := --threads 4 --pack-state off
+ordering-lanes: THREADS := 4
 ordering-lanes:
 	$(call pass,ordering_lanes,ordering,$(ORDERING_LANES))
 
