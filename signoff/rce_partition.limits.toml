@@ -33,3 +33,9 @@ uncertainty_ns = [0.010, 0.027]
 macro_mw.fakeram7_256x32    = 1.0
 macro_mw.fakeregfile_128x64 = 1.0
 macro_mw.fakeram7_64x256    = 2.0
+
+# Outline at RTL freeze: 185 x 123.93 um, from the cells and macros at 46% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 22920.0
+max    = 22928.0

@@ -114,3 +114,9 @@ max    = 64.0
 [[goal]]
 figure = "bench_first_alert_latency_cycles"
 max    = 82
+
+# Outline at RTL freeze: 805.95 x 161.19 um, a 5:1 strip around four partitions at 46% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 129900.0
+max    = 129912.0
