@@ -302,6 +302,11 @@ bench:
 include scripts/checks.mk
 
 # ---------------------------------------------------------------
+# Late kit release
+# ---------------------------------------------------------------
+include scripts/kit_update.mk
+
+# ---------------------------------------------------------------
 # Pictures for the documents
 # ---------------------------------------------------------------
 # Coarser copies of the routed layouts as they stand in build/, committed
