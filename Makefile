@@ -300,6 +300,7 @@ bench:
 # ---------------------------------------------------------------
 -include flow/rce_top/rce_top.mk
 include scripts/checks.mk
+include scripts/eco_checks.mk
 
 # ---------------------------------------------------------------
 # Late kit release
