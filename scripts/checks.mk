@@ -153,6 +153,33 @@ flat-timing-bad:
 	else echo "flat-timing-bad: the check did not fail on the missing parasitics"; exit 1; fi
 
 # ---------------------------------------------------------------
+# Added cells by class
+# ---------------------------------------------------------------
+# Tables for the run records: the cells that the layout flow added to each
+# level's synthesized netlist, and the endpoints that its hold buffers serve
+CELL_CLASS_DIR := $(BUILD)/cell_classes
+cell_class_run  = python3 scripts/cell_classes.py --level $(1) --synth $(BUILD)/$(1)/synth/$(1).v --final $(2) \
+  --cell-lef $(CELL_LEFS) --lef $(3) --out $(4)
+
+.PHONY: cell-classes cell-classes-bad
+cell-classes:
+	mkdir -p $(CELL_CLASS_DIR)
+	$(call cell_class_run,$(CHECK_PARTITION),$(BUILD)/$(CHECK_PARTITION)/final.v,$(MACRO_LEFS),\
+	  $(CELL_CLASS_DIR)/$(CHECK_PARTITION).rst)
+	$(call cell_class_run,$(CHECK_TOP),$(BUILD)/$(CHECK_TOP)/final.v,$(TOP_MACRO_LEFS) $(PARTITION_LEF),\
+	  $(CELL_CLASS_DIR)/$(CHECK_TOP).rst)
+
+# A routed partition with one cell renamed out of every class must fail.
+cell-classes-bad:
+	mkdir -p $(CELL_CLASS_DIR)/bad
+	sed '0,/ hold[0-9]* (/s// stray_buffer (/' $(BUILD)/$(CHECK_PARTITION)/final.v > $(CELL_CLASS_DIR)/bad/final.v
+	if $(call cell_class_run,$(CHECK_PARTITION),$(CELL_CLASS_DIR)/bad/final.v,$(MACRO_LEFS),\
+	     $(CELL_CLASS_DIR)/bad/$(CHECK_PARTITION).rst) > $(CELL_CLASS_DIR)/bad/run.log; then \
+	  echo "cell-classes-bad: the unknown cell was not detected"; exit 1; fi
+	grep "FAIL .*stray_buffer" $(CELL_CLASS_DIR)/bad/run.log
+	echo "cell-classes-bad: failure detected"
+
+# ---------------------------------------------------------------
 # All of them
 # ---------------------------------------------------------------
 .PHONY: checks checks-bad
