@@ -3,12 +3,13 @@
 # ---------------------------------------------------------------
 
 # Tools
-SYNTH_TOOL   := gatesyn
-LAYOUT_TOOL  := laypnr
-EQUIV_TOOL   := eqcheck
-SIM_TOOL     := poppy
-PICTURE_TOOL := openroad
-STREAM_TOOL  := klayout
+SYNTH_TOOL      := gatesyn
+LAYOUT_TOOL     := laypnr
+EQUIV_TOOL      := eqcheck
+SIM_TOOL        := poppy
+PICTURE_TOOL    := openroad
+EXTRACTION_TOOL := openroad
+STREAM_TOOL     := klayout
 
 # Synthesis: $(call synthesize,TOP,OUT_DIR,FILE_LIST,SDC)
 define synthesize
@@ -29,9 +30,12 @@ endef
 
 # Layout stage: $(call layout_stage,SCRIPT,LOG,ENVIRONMENT)
 # Steps that take options of the layout tool's own find them in hooks/.
+# Routed stages run the extraction tool on their DEF, since it reads the
+# wires as sign-off does and the layout tool's own extraction does not.
 LAYOUT_HOOKS := tools/hooks
-layout_run = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(3) $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
-  -log $(2) $(1) > /dev/null 2>&1
+EXTRACTION_COMMAND := $(EXTRACTION_TOOL) -no_init -no_splash -exit
+layout_run = LAYOUT_HOOKS=$(LAYOUT_HOOKS) EXTRACTION_COMMAND="$(EXTRACTION_COMMAND)" $(3) \
+  $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
 define layout_stage
 	$(call layout_run,$(1),$(2),$(3)) || { tail -40 $(2); exit 1; }
 endef
