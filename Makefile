@@ -83,8 +83,10 @@ PLACE_SCRIPTS     := $(addprefix flow/lib/,stage_place.tcl read_design.tcl floor
 CHECK_SCRIPTS     := $(addprefix flow/lib/,stage_checks.tcl read_design.tcl checks.tcl)
 CLOCK_SCRIPTS     := $(addprefix flow/lib/,stage_clock.tcl read_design.tcl reports.tcl) $(LAYOUT_HOOKS)/clock_tree.tcl
 GROUTE_SCRIPTS    := $(addprefix flow/lib/,stage_global_route.tcl read_design.tcl reports.tcl)
-ROUTE_SCRIPTS     := $(addprefix flow/lib/,stage_route.tcl read_design.tcl reports.tcl)
-FINAL_SCRIPTS     := $(addprefix flow/lib/,stage_final.tcl read_design.tcl reports.tcl)
+ROUTE_SCRIPTS     := $(addprefix flow/lib/,stage_route.tcl read_design.tcl reports.tcl parasitics.tcl extraction.tcl) \
+                     $(LAYOUT_HOOKS)/routed_timing.tcl
+FINAL_SCRIPTS     := $(addprefix flow/lib/,stage_final.tcl read_design.tcl reports.tcl parasitics.tcl extraction.tcl) \
+                     $(LAYOUT_HOOKS)/routed_timing.tcl
 VIEW_SCRIPTS      := $(addprefix flow/lib/,stage_abstract.tcl stage_timing_view.tcl read_design.tcl)
 
 partition_env = LEVEL=$(PARTITION) LEVEL_DIR=$(PARTITION_DIR) SDC_FILE=$(PARTITION_SDC) FLOW_SCAN_FREE=1

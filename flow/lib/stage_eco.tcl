@@ -4,6 +4,7 @@
 
 source flow/lib/read_design.tcl
 source flow/lib/reports.tcl
+source flow/lib/parasitics.tcl
 source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/clock.tcl
 
@@ -11,22 +12,28 @@ read_built_stage $::env(LEVEL_DIR)/5_route.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 
-# The routing stage's extraction of this database, at both corners
-read_spef -corner slow $::env(LEVEL_DIR)/5_route.spef
-read_spef -corner fast $::env(LEVEL_DIR)/5_route.spef
+# The routing stage's extraction of this database
+read_routed_parasitics $::env(LEVEL_DIR)/5_route.spef
 
 # Global routes of the design as routed, so that only changed nets are
 # routed again
 global_route -start_incremental
 
-# Cells on the failing paths are resized in place. Buffers are neither added
-# nor removed, so that the hold buffers stay, and hold is not repaired: the
-# router's hold repair pads every narrow endpoint, a thousand buffers here.
+# Cells on the failing setup paths are resized in place. Buffers are neither
+# added nor removed, so that the hold buffers stay.
 set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -max_passes 50
+
+# Hold on the extracted wires
+# The clock and global-route stages repair hold on estimates, with a margin
+# for what routing usually takes. Ends that miss the ECO's margin on the
+# routed extraction get buffers, and those that meet it are left alone.
+set routed_hold_options {}
+tool_hook routed_hold
+repair_timing -hold -hold_margin $eco_hold_margin {*}$routed_hold_options
 report_stage 5_eco_repaired
 
 # Only new and resized cells move in legalisation
@@ -68,8 +75,6 @@ write_db $::env(LEVEL_DIR)/5_eco.odb
 write_def $::env(LEVEL_DIR)/5_eco.def
 
 # Reports on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(LEVEL_DIR)/5_eco.spef
-read_spef $::env(LEVEL_DIR)/5_eco.spef
+extract_routed_parasitics 5_eco
 report_stage 5_eco
 report_corners 5_eco

@@ -4,6 +4,7 @@
 
 source flow/lib/read_design.tcl
 source flow/lib/reports.tcl
+source flow/lib/parasitics.tcl
 source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/clock.tcl
 
@@ -18,14 +19,12 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# Database, layout and netlist, before extraction drops the router's patches
+# Database, layout and netlist. Extraction reads the DEF.
 write_db $::env(LEVEL_DIR)/final.odb
 write_def $::env(LEVEL_DIR)/final.def
 write_verilog -remove_cells $filler_cells $::env(LEVEL_DIR)/final.v
 
 # Reports on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(LEVEL_DIR)/final.spef
-read_spef $::env(LEVEL_DIR)/final.spef
+extract_routed_parasitics final
 report_stage final
 report_corners final

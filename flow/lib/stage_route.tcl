@@ -4,6 +4,7 @@
 
 source flow/lib/read_design.tcl
 source flow/lib/reports.tcl
+source flow/lib/parasitics.tcl
 source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/clock.tcl
 
@@ -20,13 +21,11 @@ detailed_route -output_drc $::env(LEVEL_DIR)/reports/5_route_drc.rpt \
 # runs so that a kit with rules is checked.
 check_antennas -report_file $::env(LEVEL_DIR)/reports/5_route_antenna.rpt
 
-# Database before extraction, which drops the router's patches
+# Database, and the DEF that extraction reads
 write_db $::env(LEVEL_DIR)/5_route.odb
 write_def $::env(LEVEL_DIR)/5_route.def
 
 # Reports on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(LEVEL_DIR)/5_route.spef
-read_spef $::env(LEVEL_DIR)/5_route.spef
+extract_routed_parasitics 5_route
 report_stage 5_route
 report_corners 5_route

@@ -22,13 +22,18 @@ set clock_max_skew       30
 # Repair margins, ps
 # Sign-off's extraction read a path from core_clk to axi_clk 22 ps slower
 # at the slow corner than the flow's own did, so setup keeps 20 ps in hand.
+# Fast-corner hold lost 5.4 ps from the global routes to sign-off in run
+# t18, so hold keeps 10 ps. A scan hop from one flop to the next has about
+# 18 ps of hold slack before repair, and a margin of 25 ps gave most of
+# them a buffer.
 set setup_margin         20
-set hold_margin          25
+set hold_margin          10
 
-# ECO on the routed database. The flow's extraction read the event input
-# paths up to 12 ps better than sign-off's (runs t16 and t17), so the ECO
-# aims above that.
+# ECO on the routed database, on the same extraction as sign-off's. Setup
+# keeps the margin that the ECO has always had, and hold covers the few ps
+# by which flat timing reads worse than the top alone.
 set eco_setup_margin     15
+set eco_hold_margin      5
 
 # Output port buffers
 # The ready and valid outputs leave through the reset gates, and sign-off
