@@ -301,6 +301,7 @@ bench:
 # rce_top
 # ---------------------------------------------------------------
 -include flow/rce_top/rce_top.mk
+include flow/eco.mk
 include scripts/checks.mk
 include scripts/eco_checks.mk
 

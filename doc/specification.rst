@@ -653,13 +653,62 @@ must stay at or below 48,000 cells for a partition and 32,000 for the top.
 
 After the frozen design signs off, the foundry's late kit release bans the xp33 size of every
 cell that also comes in a larger size, and every SLVT sequential cell, and raises the unit
-capacitance of M2 to M5 by 12%. A script reads the installed kit and writes the don't-use list,
-the scaled extraction rules and the scaled layer RC. The ECO swaps the banned instances in place
-to the nearest allowed size and repairs timing on the routed databases, first the partition and
-then the top with the partition's new views, to the same targets. Outline, pins and macro
-placement stay identical to the frozen design, and no banned instance may remain at any level.
-NOR2, NAND3, NOR3, AOI31 and OAI31 cells grow when they leave xp33, so the frozen design keeps a
-moderate cell density and about 25 ps of setup margin for the extra capacitance.
+capacitance of M2 to M5 by 12%. Both levels are then closed again by an ECO on their routed
+databases, first the partition and then the top with the partition's new views, to the same
+targets. Outline, pins and macro placement stay identical to the frozen design, and no banned
+instance may remain at any level. NOR2, NAND3, NOR3, AOI31 and OAI31 cells grow when they leave
+xp33, so the frozen design keeps a moderate cell density and about 25 ps of setup margin for the
+extra capacitance.
+
+18.1 Generated files
+--------------------
+
+One script (``scripts/kit_update.py``, ``make kit-update``) reads the installed kit's Liberty,
+extraction rules and layer RC and writes the don't-use list, a table of cell families with the
+reason for each ban, the scaled extraction rules and the scaled layer RC into the build folder.
+Nothing of the kit is committed.
+
+A family is a cell name without its size suffix, in one threshold flavour (NAND2xp33 to NAND2x2
+of RVT, say). The xp33 size of a family is banned where the family has a larger size whose pins,
+output functions and state tables equal those of the xp33 cell at every corner. A family that
+exists only at xp33 keeps it, since no larger cell of that function exists. Every SLVT flop,
+latch and clock gate is banned at every size. The rules cover the RVT, LVT, SLVT and SRAM
+flavours at SS, TT and FF. The list holds the cells below.
+
+======================  ===================================================  ========
+Rule                    Families                                             Cells
+======================  ===================================================  ========
+xp33 with a larger      AOI21, AOI22, AOI31, INV, NAND2, NAND3, NOR2, NOR3,  48
+size                    O2A1O1I, OAI21, OAI22, OAI31
+SLVT sequential         DFFASRHQN, DFFHQ, DFFHQN, DFFHQNH2V2X, DFFHQNV2X,    42
+                        DFFHQNV4X, DFFLQ, DFFLQN, DHL, DLL, ICG, SDFH, SDFL
+======================  ===================================================  ========
+
+The next size up is xp5 for AOI21, AOI22, NAND2, O2A1O1I, OAI21 and OAI22, xp67 for AOI31, INV,
+NOR2 and OAI31, and x1 for NAND3 and NOR3. Eighteen families exist only at xp33 and stay allowed
+(A2O1A1I, AOI222, AOI311, AOI32, AOI321, AOI33, AOI331, AOI332, AOI333, OAI222, OAI311, OAI32,
+OAI321, OAI322, OAI33, OAI331, OAI332 and OAI333). The design reads no SLVT library, so the second
+rule removes no instance here.
+
+The coupling and ground capacitance of every M2 to M5 wire table of the extraction rules is
+multiplied by 1.12, and resistance and the other layers are kept. A net routed only on M2 to M5
+then extracts at 1.12 times its capacitance. The layer RC for estimates scales the M2 to M5
+capacitance by the same factor, and the blended signal and clock wire values take the full factor
+as an upper bound.
+
+18.2 ECO
+--------
+
+The ECO is a stage of its own on each level's frozen routed database (``make partition-kit-eco``,
+``make top-kit-eco``), which make rebuilds from the frozen scripts. It swaps every banned
+instance to the nearest allowed size of its family in the same flavour, repairs slew,
+capacitance, setup and hold on the scaled extraction with the list in force, legalizes only new
+and resized cells, and routes again only the nets whose pins changed or moved. Each phase writes a
+table of every cell, from which ``make eco-lists`` builds the list of changed instances, with the
+reason class of each change (banned, electrical, setup, hold, placement). The ECO of each level
+has its own sign-off configuration with the same locked limits, the scaled rules at every corner
+and a table of what must stay as frozen (outline, pins, pin order, logic apart from sizes and
+buffers).
 
 
 19. Decisions from the protocol models
