@@ -303,6 +303,7 @@ bench:
 -include flow/rce_top/rce_top.mk
 include flow/eco.mk
 include scripts/checks.mk
+include flow/handoff.mk
 include scripts/eco_checks.mk
 
 # ---------------------------------------------------------------
