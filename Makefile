@@ -356,20 +356,74 @@ ci-function:
 # ---------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------
-# Both levels from the RTL to GDS, the whole sign-off run of each, then the
-# project's own checks with their bad inputs. Each step runs even after a
-# failed one; the verdicts and the count close the log.
-SIGNOFF_STEPS := partition signoff-partition top signoff-top checks checks-bad
+# Both levels from the RTL to GDS, frozen and after the kit update ECO, the
+# whole sign-off run of each of the four databases, the project's own checks
+# of both states with their bad inputs, the ECO's changed-instance lists and
+# the hand-off views.
+#
+# Each step is one make call of its own, serial inside (-j1), with its output
+# in build/signoff/steps/STEP.log. A step starts once the steps that it reads
+# from have passed, so that independent ones (the frozen top beside the
+# partition's ECO, say) run side by side, at most SIGNOFF_JOBS at a time; the
+# layout stages keep their own thread count, and the sign-off runs take
+# SIGNOFF_THREADS each. A step behind a failed one does not run and counts as
+# failed. The verdicts of all steps, the sign-off lines and the count close
+# the log.
+SIGNOFF_STEPS := partition signoff-partition top signoff-top checks checks-bad \
+                 kit-update partition-kit-eco partition-kit-eco-views signoff-partition-eco \
+                 top-kit-eco signoff-top-eco checks-eco check-banned-bad check-macros-frozen-bad \
+                 eco-lists handoff handoff-check-bad
+SIGNOFF_LOGS  := $(foreach config,$(PARTITION) $(TOP) $(PARTITION)_eco $(TOP)_eco,$(BUILD)/signoff/$(config).log)
+SIGNOFF_JOBS  ?= 3
+STEP_DIR      := $(BUILD)/signoff/steps
 
+# The steps that each step reads from
+step_after_partition               :=
+step_after_signoff-partition       := partition
+step_after_top                     := partition
+step_after_signoff-top             := top signoff-partition
+step_after_checks                  := signoff-top
+step_after_checks-bad              := checks
+step_after_kit-update              :=
+step_after_partition-kit-eco       := partition kit-update
+step_after_partition-kit-eco-views := partition-kit-eco
+step_after_signoff-partition-eco   := partition-kit-eco-views signoff-partition
+step_after_top-kit-eco             := top partition-kit-eco-views
+step_after_signoff-top-eco         := top-kit-eco signoff-partition-eco
+step_after_checks-eco              := signoff-top-eco
+step_after_check-banned-bad        := kit-update
+step_after_check-macros-frozen-bad := partition
+step_after_eco-lists               := partition-kit-eco top-kit-eco
+step_after_handoff                 := partition-kit-eco-views top-kit-eco
+step_after_handoff-check-bad       := handoff
+
+step_pass = $(addprefix $(STEP_DIR)/,$(addsuffix .pass,$(1)))
+
+define signoff_step
+$(call step_pass,$(1)): $(call step_pass,$(step_after_$(1)))
+	@mkdir -p $(STEP_DIR)
+	@echo "=== $(1): started $$$$(date +%H:%M:%S)"
+	@if $(MAKE) -j1 -S --no-print-directory $(1) > $(STEP_DIR)/$(1).log 2>&1; then \
+	  echo "=== $(1): PASS $$$$(date +%H:%M:%S)"; touch $$@; \
+	else echo "=== $(1): FAIL $$$$(date +%H:%M:%S), the end of $(STEP_DIR)/$(1).log:"; \
+	  tail -20 $(STEP_DIR)/$(1).log; exit 1; fi
+endef
+$(foreach step,$(SIGNOFF_STEPS),$(eval $(call signoff_step,$(step))))
+
+# The logs and verdicts of an earlier call are removed first, so that a run
+# which never starts leaves no verdict behind. They go on a line of their
+# own, which make -n only prints.
 .PHONY: signoff
 signoff:
+	rm -rf $(SIGNOFF_LOGS) $(STEP_DIR)
+	-$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(call step_pass,$(SIGNOFF_STEPS))
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step: PASS"; \
-	  else failed=$$((failed + 1)); echo "=== $$step: FAIL"; fi; \
+	  if test -f $(STEP_DIR)/$$step.pass; then passed=$$((passed + 1)); echo "=== $$step: PASS"; \
+	  elif test -f $(STEP_DIR)/$$step.log; then failed=$$((failed + 1)); echo "=== $$step: FAIL"; \
+	  else failed=$$((failed + 1)); echo "=== $$step: FAIL, not run after a failed step"; fi; \
 	done; \
-	grep -h "^SIGNOFF" $(BUILD)/signoff/$(PARTITION).log $(BUILD)/signoff/$(TOP).log || true; \
+	grep -h "^SIGNOFF" $(SIGNOFF_LOGS) || true; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -647,6 +647,24 @@ The largest value, B = 6, comes nearest the planned size and still stays below i
 design needs fewer cells than estimated. No logic is added to reach a size. The synthesized size
 must stay at or below 48,000 cells for a partition and 32,000 for the top.
 
+The split between the levels came out differently from the plan, as the table below gives for
+the frozen layouts (partition r13, top t19).
+
+=========  ========  ===========  ======  ==========================================
+Level      Planned   Synthesized  Placed  Main additions in layout
+=========  ========  ===========  ======  ==========================================
+Partition  24,000    14,275       19,658  setup repair 3,049, hold 2,344, taps 2,864
+Top        16,000    23,531       34,531  hold 2,844, crosstalk and slew 3,454,
+                                          setup repair 4,284, taps and endcaps 5,970
+Design     112,000                113,163
+=========  ========  ===========  ======  ==========================================
+
+The partition is smaller than planned, because its comparison array and slots are plain logic
+on registered masks. The top is larger, because its strips hold the lane queues, the command and
+hit links across half the die, the completion queue and the encoder's bitmaps, and because the
+long nets over the partitions and the inputs under their port budgets take buffers. The whole
+design lies within 1% of the planned total.
+
 
 18. Kit update
 ==============

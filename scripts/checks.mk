@@ -2,19 +2,33 @@
 # checks.mk  Scan shift, reset, timing and target checks
 # ---------------------------------------------------------------
 
-CHECKS_DIR      := $(BUILD)/checks
 CELL_MODELS     := $(PLATFORM_DIR)/verilog/stdcell
 SIM_MODELS      := $(wildcard sim/*.v)
 CHECK_PARTITION := rce_partition
 CHECK_TOP       := rce_top
 
+# Design state under check
+# The frozen levels by default. CHECK_SUFFIX=_eco points the checks at the
+# kit update ECO's folders and sign-off runs, and CHECK_INPUT names the file
+# that must stand in each level's folder before a check starts. The ECO's
+# files are never rebuilt from here, so a missing one stops the check.
+CHECK_SUFFIX ?=
+CHECK_INPUT  ?= 2_place.odb
+CHECKS_DIR   := $(BUILD)/checks$(CHECK_SUFFIX)
+
+check_level_dir = $(BUILD)/$(1)$(CHECK_SUFFIX)
+check_input     = $(call check_level_dir,$(1))/$(CHECK_INPUT)
+check_report    = $(BUILD)/signoff/$(1)$(CHECK_SUFFIX)/report.json
+
 # Netlist of a level from its latest stage; expanded when the recipe runs
-level_netlist = $(lastword $(wildcard $(addprefix $(BUILD)/$(1)/,2_place.v 3_clock.v 4_global_route.v \
-                                        5_route.v final.v)))
+level_netlist = $(lastword $(wildcard $(addprefix $(call check_level_dir,$(1))/,2_place.v 3_clock.v \
+                                        4_global_route.v 5_route.v final.v)))
 
 # ---------------------------------------------------------------
 # Scan shift
 # ---------------------------------------------------------------
+# The chains are read from the frozen level's placement log in both states.
+# The ECO adds no flop and keeps the stitched order, and writes no such log.
 # $(call scan_shift,LEVEL,OUT_DIR,OPTIONS,MODELS)
 define scan_shift
 	python3 scripts/scan_shift.py --top $(1) --netlist $(call level_netlist,$(1)) $(3) \
@@ -24,13 +38,13 @@ define scan_shift
 endef
 
 .PHONY: scan-shift-partition scan-shift-top scan-shift-bad
-scan-shift-partition: $(BUILD)/$(CHECK_PARTITION)/2_place.odb
+scan-shift-partition: $(call check_input,$(CHECK_PARTITION))
 	$(call scan_shift,$(CHECK_PARTITION),$(CHECKS_DIR)/scan_$(CHECK_PARTITION),,$(SIM_MODELS))
 	grep -q "^scan_shift: all" $(CHECKS_DIR)/scan_$(CHECK_PARTITION)/sim.log
 
 # The partitions' own chains are not reached from the top's ports, so only
 # the top's chains are shifted there.
-scan-shift-top: $(BUILD)/$(CHECK_TOP)/2_place.odb $(BUILD)/$(CHECK_PARTITION)/2_place.odb
+scan-shift-top: $(call check_input,$(CHECK_TOP)) $(call check_input,$(CHECK_PARTITION))
 	$(call scan_shift,$(CHECK_TOP),$(CHECKS_DIR)/scan_$(CHECK_TOP),,\
 	  $(SIM_MODELS) $(call level_netlist,$(CHECK_PARTITION)))
 	grep -q "^scan_shift: all" $(CHECKS_DIR)/scan_$(CHECK_TOP)/sim.log
@@ -58,7 +72,7 @@ reset-x-rtl:
 	$(call reset_x_check,$(CHECKS_DIR)/reset_rtl,--include rtl,$(CHECK_TOP_RTL),sim_rtl)
 	grep -q "^reset_x_check: all" $(CHECKS_DIR)/reset_rtl/sim.log
 
-reset-x-netlist: $(BUILD)/$(CHECK_TOP)/2_place.odb $(BUILD)/$(CHECK_PARTITION)/2_place.odb
+reset-x-netlist: $(call check_input,$(CHECK_TOP)) $(call check_input,$(CHECK_PARTITION))
 	$(call reset_x_check,$(CHECKS_DIR)/reset_netlist,--cells $(CELL_MODELS),\
 	  $(SIM_MODELS) $(call level_netlist,$(CHECK_PARTITION)) $(call level_netlist,$(CHECK_TOP)),sim_netlist)
 	grep -q "^reset_x_check: all" $(CHECKS_DIR)/reset_netlist/sim.log
@@ -73,8 +87,8 @@ reset-x-bad:
 # ---------------------------------------------------------------
 # Targets outside the sign-off run
 # ---------------------------------------------------------------
-PARTITION_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(CHECK_PARTITION)/report.json
-TOP_SIGNOFF_REPORT       ?= $(BUILD)/signoff/$(CHECK_TOP)/report.json
+PARTITION_SIGNOFF_REPORT ?= $(call check_report,$(CHECK_PARTITION))
+TOP_SIGNOFF_REPORT       ?= $(call check_report,$(CHECK_TOP))
 
 .PHONY: check-targets check-targets-bad
 check-targets:
@@ -102,13 +116,13 @@ check-targets-bad:
 # The routed netlists and the parasitics that each level's whole sign-off
 # run extracted for the corner are read as they stand, and never rebuilt
 # from here, so that a copy can be timed by pointing these at it.
-FLAT_DIR           := $(BUILD)/flat_timing
-FLAT_TOP_DIR       ?= $(BUILD)/$(CHECK_TOP)
-FLAT_PARTITION_DIR ?= $(BUILD)/$(CHECK_PARTITION)
+FLAT_DIR           := $(BUILD)/flat_timing$(CHECK_SUFFIX)
+FLAT_TOP_DIR       ?= $(call check_level_dir,$(CHECK_TOP))
+FLAT_PARTITION_DIR ?= $(call check_level_dir,$(CHECK_PARTITION))
 FLAT_TOP_NETLIST   ?= $(FLAT_TOP_DIR)/final.v
 FLAT_PART_NETLIST  ?= $(FLAT_PARTITION_DIR)/final.v
-FLAT_TOP_SPEF      ?= $(BUILD)/signoff/$(CHECK_TOP)/parasitics/$(1).spef
-FLAT_PART_SPEF     ?= $(BUILD)/signoff/$(CHECK_PARTITION)/parasitics/$(1).spef
+FLAT_TOP_SPEF      ?= $(BUILD)/signoff/$(CHECK_TOP)$(CHECK_SUFFIX)/parasitics/$(1).spef
+FLAT_PART_SPEF     ?= $(BUILD)/signoff/$(CHECK_PARTITION)$(CHECK_SUFFIX)/parasitics/$(1).spef
 
 flat_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(TOP_MACRO_LIBS)
 flat_env  = TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS) $(TOP_MACRO_LEFS)" \
@@ -182,6 +196,15 @@ cell-classes-bad:
 # ---------------------------------------------------------------
 # All of them
 # ---------------------------------------------------------------
-.PHONY: checks checks-bad
-checks: scan-shift-partition scan-shift-top reset-x-rtl reset-x-netlist check-targets flat-timing
+CHECKS_DATABASE := scan-shift-partition scan-shift-top reset-x-netlist check-targets flat-timing
+
+.PHONY: checks checks-bad checks-eco
+checks: reset-x-rtl $(CHECKS_DATABASE)
 checks-bad: scan-shift-bad reset-x-bad check-targets-bad flat-timing-bad
+
+# The same checks on the kit update ECO's netlists, parasitics and sign-off
+# reports, with the banned cells and the frozen macros. The ECO leaves the
+# RTL as frozen, so the RTL's reset check is not repeated.
+checks-eco:
+	$(MAKE) --no-print-directory CHECK_SUFFIX=_eco CHECK_INPUT=final.v \
+	  $(CHECKS_DATABASE) check-banned check-macros-frozen
