@@ -165,7 +165,17 @@ routing left no violation.
 6. Whole runs
 =============
 
-Whole runs of r13 and t19 on commit 51aba74 follow.
+``make signoff`` on a clean clone of commit 5e30442 rebuilt r13 and t19 from the RTL and ran
+both whole against the locked limits with the outline goals (record 112). Both passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rce_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top read +20.9 ps of setup and +9.6 ps of hold there, against +12.4 and +19.6 ps on t18.
+Flat timing across the hierarchy missed hold at FF by 0.2 ps on the AXI write data into the
+configuration unit, inside the top (record 112), which stays open.
 
 7. Mutants 18 and 93
 ====================

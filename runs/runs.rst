@@ -79,6 +79,7 @@ t15  Fragment zero on idle beats        Final, sign-off  +9.9    0        +53.3/
 t16  Memory and upper straps, bumps    Final, sign-off  -6.3    -37.6    +57.2/+10.2     0         0      76.77%
 t17  Setup ECO on t16                  Final, sign-off  -4.0    -5.7     ../..           0         0      76.77%
 t18  M7 straps every 5.4 um            Final, sign-off  +12.4   0        +58.0/+19.6     0         0      76.76%
+t19  Sign-off's extraction in routing  Final, sign-off  +20.9   0        +33.9/+9.6      0         0      76.47%
 ===  =================================  ===============  ======  =======  ==============  ========  =====  ======
 
 Notes on the rows:
@@ -119,3 +120,12 @@ Notes on the rows:
   FF. Global routing left 4 tracks on 4 edges within the detailed router's share. Its whole
   sign-off run passed every check with the same slack, and IR drop of 1.83% and 1.66% (record
   109).
+- t18a to t18c were trials on the way to t19 (record 110). t18a kept 10 ps of hold margin and
+  had 3,294 hold buffers, and read +16.4 ps of setup and +10.5 ps of hold at FF in sign-off.
+  t18b also took the clock stage's hold margin to 0 ps (3,188 hold buffers). t18c left out the
+  router's crosstalk repair, and read -56.2 ps of setup on ``alert_ready`` into the prefetch
+  data, so that repair stayed in.
+- t19 times the routed stages on sign-off's extraction, keeps 10 ps of hold margin and repairs
+  missed hold on the routed wires (commit 86e47cc). It has 2,844 hold buffers against 7,257 in
+  t18. Its whole sign-off run passed from a clean clone of commit 5e30442 (record 112). The hold
+  column gives the flow's SS figure and sign-off's FF figure.

@@ -16,6 +16,23 @@ rce_partition,setup_slack_ns,0.068392
 rce_partition,synth_cells,14275
 rce_partition,timed_endpoints,17274
 rce_partition,wire_length_um,268056
+rce_partition_eco,bench_batch_contexts,6
+rce_partition_eco,bench_batch_interval_cycles,70
+rce_partition_eco,bench_cycles,175616
+rce_partition_eco,bench_partition_event_rate_pct,100
+rce_partition_eco,bench_random_event_rate_pct,84.74
+rce_partition_eco,cell_area_um2,2596.68
+rce_partition_eco,core_area_um2,22258.3
+rce_partition_eco,die_area_um2,22927
+rce_partition_eco,excepted_endpoints,0
+rce_partition_eco,exceptions,2
+rce_partition_eco,hold_slack_ns,0.023539
+rce_partition_eco,period_ns,0.909
+rce_partition_eco,power_mw,55.2847
+rce_partition_eco,setup_slack_ns,0.033874
+rce_partition_eco,synth_cells,14275
+rce_partition_eco,timed_endpoints,17274
+rce_partition_eco,wire_length_um,269273
 rce_top,batch_step_cycles,64
 rce_top,bench_batch_contexts,6
 rce_top,bench_batch_interval_cycles,70
@@ -24,16 +41,37 @@ rce_top,bench_first_alert_latency_cycles,79
 rce_top,bench_partition_event_rate_pct,100
 rce_top,bench_random_event_rate_pct,84.74
 rce_top,bench_reuse_event_rate_pct,5.94
-rce_top,cell_area_um2,5168.86
+rce_top,cell_area_um2,4793.09
 rce_top,core_area_um2,129041
 rce_top,die_area_um2,129911
 rce_top,excepted_endpoints,136
 rce_top,exceptions,12
-rce_top,hold_slack_ns,0.019563
+rce_top,hold_slack_ns,0.009619
 rce_top,max_delays_ns,2.727
 rce_top,period_ns,0.909
-rce_top,power_mw,248.987
-rce_top,setup_slack_ns,0.01236
-rce_top,synth_cells,23459
+rce_top,power_mw,248.912
+rce_top,setup_slack_ns,0.020856
+rce_top,synth_cells,23531
 rce_top,timed_endpoints,30142
-rce_top,wire_length_um,374516
+rce_top,wire_length_um,369119
+rce_top_eco,batch_step_cycles,64
+rce_top_eco,bench_batch_contexts,6
+rce_top_eco,bench_batch_interval_cycles,70
+rce_top_eco,bench_cycles,175616
+rce_top_eco,bench_first_alert_latency_cycles,79
+rce_top_eco,bench_partition_event_rate_pct,100
+rce_top_eco,bench_random_event_rate_pct,84.74
+rce_top_eco,bench_reuse_event_rate_pct,5.94
+rce_top_eco,cell_area_um2,4870.78
+rce_top_eco,core_area_um2,129041
+rce_top_eco,die_area_um2,129911
+rce_top_eco,excepted_endpoints,136
+rce_top_eco,exceptions,12
+rce_top_eco,hold_slack_ns,0.005859
+rce_top_eco,max_delays_ns,2.727
+rce_top_eco,period_ns,0.909
+rce_top_eco,power_mw,249.154
+rce_top_eco,setup_slack_ns,0.014498
+rce_top_eco,synth_cells,23531
+rce_top_eco,timed_endpoints,30142
+rce_top_eco,wire_length_um,370549
