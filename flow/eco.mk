@@ -7,7 +7,7 @@ KIT_UPDATE_DIR ?= $(BUILD)/kit_update
 KIT_UPDATE     := $(addprefix $(KIT_UPDATE_DIR)/,dont_use.txt rcx_scaled.rules setRC_scaled.tcl)
 
 KIT_ECO_SCRIPTS := $(addprefix flow/lib/,stage_kit_eco.tcl read_design.tcl reports.tcl parasitics.tcl extraction.tcl) \
-                   $(addprefix $(LAYOUT_HOOKS)/,kit_eco.tcl repair_design.tcl estimates.tcl routed_timing.tcl)
+                   $(addprefix $(LAYOUT_HOOKS)/,kit_eco.tcl repair_design.tcl estimates.tcl routed_timing.tcl hold_timing.tcl)
 kit_eco_env = KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) DONT_USE="$(DONT_USE)"
 
 # ---------------------------------------------------------------

@@ -31,9 +31,13 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffe
 # The clock and global-route stages repair hold on estimates, with a margin
 # for what routing usually takes. Ends that miss the ECO's margin on the
 # routed extraction get buffers, and those that meet it are left alone.
+# Gates with one signal on two inputs are timed as switching together here,
+# as in the stages before, and one at a time again afterwards.
 set routed_hold_options {}
 tool_hook routed_hold
+tool_hook hold_timing
 repair_timing -hold -hold_margin $eco_hold_margin {*}$routed_hold_options
+tool_hook routed_timing
 report_stage 5_eco_repaired
 
 # Only new and resized cells move in legalisation

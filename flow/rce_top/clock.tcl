@@ -30,8 +30,9 @@ set setup_margin         20
 set hold_margin          10
 
 # ECO on the routed database, on the same extraction as sign-off's. Setup
-# keeps the margin that the ECO has always had, and hold covers the few ps
-# by which flat timing reads worse than the top alone.
+# keeps the margin that the ECO has always had. Hold needs little margin on
+# final wires, and is timed there with the inputs of a gate that carry one
+# signal switching together, as flat timing times them.
 set eco_setup_margin     15
 set eco_hold_margin      5
 

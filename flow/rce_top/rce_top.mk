@@ -69,7 +69,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_global_route.odb $(call stamp,top_route,$(R
 # Setup ECO on the routed database and the routing stage's parasitics:
 # cells on the failing paths are resized and their nets routed again
 ECO_SCRIPTS := $(addprefix flow/lib/,stage_eco.tcl read_design.tcl reports.tcl parasitics.tcl extraction.tcl) \
-               $(LAYOUT_HOOKS)/routed_timing.tcl $(LAYOUT_HOOKS)/routed_hold.tcl
+               $(LAYOUT_HOOKS)/routed_timing.tcl $(LAYOUT_HOOKS)/routed_hold.tcl $(LAYOUT_HOOKS)/hold_timing.tcl
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_route.odb $(call stamp,top_eco,$(ECO_SCRIPTS) $(TOP_CORNER_SETTINGS))
 	$(call layout_stage,flow/lib/stage_eco.tcl,$(TOP_DIR)/5_eco.log,$(top_corner_env))
 
