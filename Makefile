@@ -282,12 +282,16 @@ signoff-partition: partition-final partition-views
 model:
 	$(MAKE) -C model model
 
-# Every run of the bench in the simulator's four states
-BENCH_DIR := $(BUILD)/bench
+# Every run of the bench in the simulator's four states, with probes bound
+# into the RTL's clock gates, vector slots and configuration unit. The probes
+# stand only here, since the sign-off bench also runs on netlists.
+BENCH_DIR    := $(BUILD)/bench
+BENCH_PROBES := tb/rce_tb_probes.sv
 bench:
 	mkdir -p $(BENCH_DIR)
 	python3 -c 'import json; d = json.load(open("designs/rce_top.json")); \
 	  print("\n".join(["-I " + i for i in d["inc"]] + d["files"] + d["bench"]["files"]))' > $(BENCH_DIR)/files.f
+	echo $(BENCH_PROBES) >> $(BENCH_DIR)/files.f
 	python3 -c 'import json; print("\n".join(json.load(open("designs/rce_top.json"))["bench"]["plusargs"]))' \
 	  > $(BENCH_DIR)/runs.txt
 	@failed=0; runs=0; \
