@@ -10,10 +10,15 @@ resets and test on its west edge. Its supplies come from bumps on its own M9 str
 behaviour at the ports is given in the Hagenia-RCE interface and the design in the Hagenia-RCE
 specification.
 
-Two states of the design are handed off. The frozen design is the one that passed its whole
-sign-off runs, layout run r13 for the partition and t18 for the top (records 006 and 109). The
-ECO design is the same layout after the kit update ECO of the Hagenia-RCE specification, section
-18. ECO figures follow the ECO runs.
+Two states of the design are handed off. The frozen design is layout run r13 for the partition
+and t20 for the top, t19 with the routed hold repair of record 113, which added 10 hold buffers.
+The ECO design is the same layout after the kit update ECO of the Hagenia-RCE
+specification, section 18. The figures of the frozen design come from the whole sign-off runs of
+r13 (records 006 and 115) and t20 (record 115), and those of the ECO design from the whole
+sign-off runs of the partition ECO and the top ECO (record 115). The whole run of t20 passed every
+check but the level check, because no run of the partition on r13's GDS lay beside it, and so
+counted the partitions with no power. Its power, IR drop, level and clock checks passed when run
+again after the partition's run, and their figures are the ones given here (record 115).
 
 
 1. Hand-off views
@@ -64,20 +69,18 @@ modes' constraints must read on the netlist with no object query that matches no
 driver with a load must be annotated in all three SPEF files. The GDS must hold one top cell of
 the abstract's size. The top is read with the partition's folder of the same state.
 ``make handoff-check-bad`` runs the read-back on a partition folder whose abstract has lost one
-pin, which must fail. The frozen folders passed the read-back as listed below, in
-``make handoff-frozen`` on the layouts of r13 and t18.
+pin, which must fail. ``make handoff`` on a clean clone of commit b0ed6ff, whose layouts are
+those of r13 and t20 and of their ECO, passed the read-back in all four folders as listed
+below, and the bad folder failed as it must.
 
-=============  ====  =====================  ==========================================
-Level          Pins  Netlist instances      Drivers without parasitics, all unloaded
-=============  ====  =====================  ==========================================
-rce_partition  181   22,531                 1
-rce_top        463   45,047                 58
-=============  ====  =====================  ==========================================
-
-The ECO folders passed the same read-back in ``make signoff`` on commit 5e30442, with 22,586
-netlist instances in the partition and 40,587 at the top, and 1 and 64 unloaded drivers without
-parasitics. The frozen figures of the other sections are those of r13 and t18; the rebuilt top t19
-and the ECO figures are given in the README's targets table.
+=============  ======  ====  =================  ==========================================
+Level          State   Pins  Netlist instances  Drivers without parasitics, all unloaded
+=============  ======  ====  =================  ==========================================
+rce_partition  Frozen  181   22,531             1
+rce_partition  ECO     181   22,586             1
+rce_top        Frozen  463   40,517             64
+rce_top        ECO     463   40,608             64
+=============  ======  ====  =================  ==========================================
 
 
 2. Outline and pins
@@ -85,12 +88,12 @@ and the ECO figures are given in the README's targets table.
 
 The top is 805.95 x 161.19 um and the partition 185 x 123.93 um, the outlines fixed at RTL
 freeze. Every signal pin of both levels lies on the outline. The top's pins are listed below by
-edge, from the routed DEF of run t18, with the span of the pin centres along the edge.
+edge, from the routed DEF of run t20, with the span of the pin centres along the edge.
 
 =====  ============================================================  =====  =========================
 Edge   Ports                                                         Layer  Pin centres
 =====  ============================================================  =====  =========================
-North  ``evt0_*`` to ``evt3_*``, ``end_*``                           M5     x = 282.11 to 455.10 um,
+North  ``evt0_*`` to ``evt3_*``, ``end_*``                           M5     x = 282.11 to 436.96 um,
                                                                             181 pins
 South  ``alert_*``                                                   M5     x = 322.43 to 328.67 um,
                                                                             66 pins
@@ -177,18 +180,21 @@ path between the two clocks, which is then 47 ps for setup and 30 ps for hold, a
 10 ps within one clock.
 
 Inside the top the ``axi_clk`` tree is balanced to the insertion delay of ``core_clk``. The mean
-arrival at the registers is given below, from the whole sign-off runs of t18 and r13. The timing
+arrival at the registers is given below, from the whole sign-off runs of t20 and r13 and of the
+top ECO and the partition ECO, each cell giving the frozen figure ahead of the ECO one. The timing
 models count these trees from the clock ports.
 
-======  ==================  ==================  ===========================
-Corner  Top, ``core_clk``   Top, ``axi_clk``    Partition alone, ``core_clk``
-======  ==================  ==================  ===========================
-SS      779.7 ps            819.2 ps            308.7 ps
-TT      557.2 ps            568.1 ps            219.9 ps
-FF      428.5 ps            424.5 ps            168.4 ps
-======  ==================  ==================  ===========================
+======  ====================  ====================  ==============================
+Corner  Top, ``core_clk``     Top, ``axi_clk``      Partition alone, ``core_clk``
+======  ====================  ====================  ==============================
+SS      785.7 / 796.5 ps      814.6 / 817.2 ps      308.7 / 315.1 ps
+TT      567.1 / 575.4 ps      565.0 / 566.7 ps      219.9 / 224.3 ps
+FF      439.6 / 446.1 ps      422.3 / 423.4 ps      168.4 / 171.9 ps
+======  ====================  ====================  ==============================
 
-Sign-off's port register skew was 17.2 ps at the top and 9.8 ps in the partition (same runs).
+Sign-off's port register skew was 20.8 ps at the top and 9.8 ps in the partition in the frozen
+runs, and 20.7 ps and 10.0 ps after the ECO (same runs). The top's worst lies in ``shift``, and
+in ``func`` it was 11.8 ps before the ECO and 12.2 ps after it.
 
 
 5. Port timing budgets
@@ -271,8 +277,8 @@ clocks run at 200 MHz in phase, and ``test_mode`` makes the internal resets foll
 the test enable of every clock gate.
 
 The 48 scan inputs and outputs of the top reach the chains listed below. The lengths are those
-that scan stitching wrote into the placement logs of runs t18 and r13, and the polarity is that
-of the scan shift check on the routed netlists of the same runs (``make checks``).
+that scan stitching wrote into the placement logs of runs t20 and r13, and the polarity is that
+of the scan shift check on the routed netlists of the same runs (``make checks``, record 115).
 
 ==========================  ==============================  ============  ===========  ================
 ``scan_in`` / ``scan_out``  Chain                           Clock         Flops        At ``scan_out``
@@ -321,20 +327,22 @@ The top's abstract has its supply pins only where the M1, M2, M6 and M8 straps e
 east edges. The M9 straps under the bumps lie under its blockage.
 
 The static IR drop limit of 3% per rail is shared between the levels, because their drops add.
-The shares and the drops of the frozen design are given below.
+The shares and the drops of both states are given below, each cell giving the frozen figure ahead
+of the ECO one.
 
-=========  ======  ===========  ===========  ==================================================
-Level      Share   VDD          VSS          Run
-=========  ======  ===========  ===========  ==================================================
-Partition  1.0%    0.87%        0.83%        r13, whole sign-off (record 006)
-Top        2.0%    1.83%        1.66%        t18, whole sign-off (record 109)
-Sum        3.0%    2.70%        2.49%        Targets check on r13 and t18 (record 109)
-=========  ======  ===========  ===========  ==================================================
+=========  ======  ===============  ===============  ===============================================
+Level      Share   VDD              VSS              Runs, whole sign-off
+=========  ======  ===============  ===============  ===============================================
+Partition  1.0%    0.87% / 0.87%    0.83% / 0.83%    r13 and partition ECO (records 006 and 115)
+Top        2.0%    1.83% / 1.83%    1.66% / 1.66%    t20 and top ECO (record 115)
+Sum        3.0%    2.70% / 2.70%    2.49% / 2.49%    Partition and top added
+=========  ======  ===============  ===============  ===============================================
 
-Power on the bench's sustained workload at TT was 55.25 mW for a partition and 249.0 mW for the
-top with its four partitions (records 006 and 109). Both figures, and the drops, rest on the
-assumed macro power of 13 mW for each partition and 4 mW for the top's memories (Hagenia-RCE
-specification, section 10). ECO figures follow the ECO runs.
+Power on the bench's sustained workload at TT was 55.25 mW for a partition (r13) and 248.9 mW
+for the top with its four partitions (t20), each partition counted with the figure of its own run
+(records 006 and 115). After the ECO it was 55.28 mW for a partition and 249.2 mW for the top
+(record 115). Both figures, and the drops, rest on the assumed macro power of 13 mW for each
+partition and 4 mW for the top's memories (Hagenia-RCE specification, section 10).
 
 
 9. Kit rules of each database
@@ -357,20 +365,24 @@ ECO     The same, and the kit update's don't-use list       The kit update's rul
 
 The frozen databases meet the kit as installed and are not held to the kit update, whose list
 only the ECO applies. The ECO keeps the outline, pins and macro placement of the frozen design,
-and no banned instance may remain at any level (Hagenia-RCE specification, section 18). ECO
-figures follow the ECO runs.
+and no banned instance may remain at any level (Hagenia-RCE specification, section 18). The ECO
+changed 6,678 instances of the partition and 11,693 of the top, which the changed-instance lists
+give one by one with the reason (``doc/eco``).
 
-The frozen design's sign-off figures are given below.
+The sign-off figures of both states are given below. Flat timing is the project's own check
+across the hierarchy, on sign-off's parasitics of both levels (record 113).
 
-====================================  ============================  ============================
-Figure                                Partition, r13 (record 006)   Top, t18 (record 109)
-====================================  ============================  ============================
-Setup slack, SS, ``func``             +68.4 ps                      +12.4 ps
-Hold slack, FF                        +14.7 ps                      +19.6 ps
-Hold slack, SS                        +35.5 ps                      +58.0 ps
-Flat timing, SS setup / FF hold       In the top's figure           +12.5 ps / +17.8 ps
-DRC violations in judged windows      0 in 50 of 247                0 in 276 of 1,377
-====================================  ============================  ============================
+================================  ===============  ===============  =================  =================
+Figure                            Partition, r13   Partition ECO    Top, t20           Top ECO
+                                  (record 006)     (record 115)     (record 115)       (record 115)
+================================  ===============  ===============  =================  =================
+Setup slack, SS, ``func``         +68.4 ps         +33.9 ps         +20.9 ps           +16.6 ps
+Hold slack, FF                    +14.7 ps         +23.5 ps         +9.6 ps            +7.0 ps
+Hold slack, SS                    +35.5 ps         +41.9 ps         +33.9 ps           +34.7 ps
+Flat timing, SS setup / FF hold   In the top's     In the top's     +20.5 / +5.4 ps    +16.3 / +5.3 ps
+                                  figure           figure
+DRC violations in judged windows  0 in 50 of 247   0 in 50 of 247   0 in 276 of 1,377  0 in 276 of 1,377
+================================  ===============  ===============  =================  =================
 
 
 10. What the views rest on
@@ -382,12 +394,14 @@ The hand-off views rest on the following, which the chip's own checks should all
   three corners, and the timing figures that rest on these arcs are estimates.
 * Power and IR drop rest on the assumed macro power of section 8, not on memory models.
 * Sign-off's DRC deck runs on a sample of windows, 276 of the top's 1,377 and 50 of the
-  partition's 247. A second draw passed at both levels, and no run has covered every window. The
-  deck leaves unjudged about 376,000 markers at the top and 22,000 in the partition, in rules
-  that the kit's stock blocks break too (record 109).
-* The hand-off SPEF files are the flow's extraction. Sign-off extracts again with the same rules
-  and its own via resistances, and the flow's extraction read the event input paths of the top up
-  to 12 ps better than sign-off's (runs t16 and t17).
+  partition's 247. A second draw (``--seed 2``) passed on r13 and t18 (record 109) and on the
+  partition ECO and the top ECO (record 115). t20 has had no second draw, and no run has covered
+  every window. The deck leaves unjudged 376,000 to 380,000 markers at the top and 22,000 to
+  24,000 in the partition, in rules that the kit's stock blocks break too (records 109 and 115).
+* The hand-off SPEF files are the flow's own extraction, which uses sign-off's via resistances
+  since record 110. On the worst 100 setup and hold endpoints of r13 and t18, the flow's timing
+  on that extraction came within 1.0 ps of sign-off's, except on paths that end at output ports,
+  which the flow's timer reads worse (record 110).
 * The model writer leaves out the exceptions that name ``-to`` or ``-through`` points. At the top
   these are the setup cut to ``scan_out``, the reset maximum delays and the scan enable's
   multicycle paths, so the top's models can be tighter than its constraints on those paths.

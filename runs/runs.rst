@@ -76,10 +76,11 @@ t12  Margins 20 ps setup, 25 ps hold    Final            +19.8   0        +60.1/
 t13  Bypass cells, shift hold, trial    Final            -46.9   -464.8   +58.9/+23.6     0         0      76.89%
 t14  Shift hold at the clock stage      Final            +17.1   0        +57.3/+23.3     0         0      76.88%
 t15  Fragment zero on idle beats        Final, sign-off  +9.9    0        +53.3/+7.0      0         0      76.74%
-t16  Memory and upper straps, bumps    Final, sign-off  -6.3    -37.6    +57.2/+10.2     0         0      76.77%
-t17  Setup ECO on t16                  Final, sign-off  -4.0    -5.7     ../..           0         0      76.77%
-t18  M7 straps every 5.4 um            Final, sign-off  +12.4   0        +58.0/+19.6     0         0      76.76%
-t19  Sign-off's extraction in routing  Final, sign-off  +20.9   0        +33.9/+9.6      0         0      76.47%
+t16  Memory and upper straps, bumps     Final, sign-off  -6.3    -37.6    +57.2/+10.2     0         0      76.77%
+t17  Setup ECO on t16                   Final, sign-off  -4.0    -5.7     ../..           0         0      76.77%
+t18  M7 straps every 5.4 um             Final, sign-off  +12.4   0        +58.0/+19.6     0         0      76.76%
+t19  Sign-off's extraction in routing   Final, sign-off  +20.9   0        +33.9/+9.6      0         0      76.47%
+t20  Routed hold, joint inputs          Final, sign-off  +20.9   0        +33.9/+9.6      0         0      76.47%
 ===  =================================  ===============  ======  =======  ==============  ========  =====  ======
 
 Notes on the rows:
@@ -129,3 +130,7 @@ Notes on the rows:
   missed hold on the routed wires (commit 86e47cc). It has 2,844 hold buffers against 7,257 in
   t18. Its whole sign-off run passed from a clean clone of commit 5e30442 (record 112). The hold
   column gives the flow's SS figure and sign-off's FF figure.
+- t20 is t19 with the routed hold repair timing gates whose inputs carry one signal as switching
+  together (commit 01d7101), which added 10 hold buffers on the AXI write data into the
+  configuration unit. Sign-off's figures equal t19's, and flat timing at FF went from -0.2 to
+  +5.4 ps (record 113). Its whole sign-off run is in record 115.
