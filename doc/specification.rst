@@ -648,16 +648,16 @@ design needs fewer cells than estimated. No logic is added to reach a size. The 
 must stay at or below 48,000 cells for a partition and 32,000 for the top.
 
 The split between the levels came out differently from the plan, as the table below gives for
-the frozen layouts (partition r13, top t19).
+the frozen layouts (partition r13, top t20).
 
-=========  ========  ===========  ======  ==========================================
-Level      Planned   Synthesized  Placed  Main additions in layout
-=========  ========  ===========  ======  ==========================================
-Partition  24,000    14,275       19,658  setup repair 3,049, hold 2,344, taps 2,864
-Top        16,000    23,531       34,531  hold 2,844, crosstalk and slew 3,454,
-                                          setup repair 4,284, taps and endcaps 5,970
-Design     112,000                113,163
-=========  ========  ===========  ======  ==========================================
+=========  ========  ===========  =======  ==========================================
+Level      Planned   Synthesized  Placed   Main additions in layout
+=========  ========  ===========  =======  ==========================================
+Partition  24,000    14,275       19,658   setup repair 3,049, hold 2,344, taps 2,864
+Top        16,000    23,531       34,540   hold 2,854, crosstalk and slew 3,454,
+                                           setup repair 4,284, taps and endcaps 5,970
+Design     112,000                113,172
+=========  ========  ===========  =======  ==========================================
 
 The partition is smaller than planned, because its comparison array and slots are plain logic
 on registered masks. The top is larger, because its strips hold the lane queues, the command and
