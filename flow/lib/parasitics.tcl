@@ -28,3 +28,13 @@ proc read_routed_parasitics {spef} {
     foreach corner {slow fast} { read_spef -corner $corner $spef }
     tool_hook routed_timing
 }
+
+# A step on the routed parasitics that times gates with one signal on two
+# inputs as switching together, as hold repair needs, and the routed timing
+# options again after it
+proc with_hold_timing {script} {
+    tool_hook hold_timing
+    set result [uplevel 1 $script]
+    tool_hook routed_timing
+    return $result
+}

@@ -35,9 +35,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffe
 # as in the stages before, and one at a time again afterwards.
 set routed_hold_options {}
 tool_hook routed_hold
-tool_hook hold_timing
-repair_timing -hold -hold_margin $eco_hold_margin {*}$routed_hold_options
-tool_hook routed_timing
+with_hold_timing { repair_timing -hold -hold_margin $eco_hold_margin {*}$routed_hold_options }
 report_stage 5_eco_repaired
 
 # Only new and resized cells move in legalisation

@@ -133,15 +133,6 @@ proc extract_scaled {name} {
     extract_routed_parasitics $name
 }
 
-# Fast-corner hold as hold repair times it, with gates that carry one signal
-# on two inputs switching together
-proc hold_slack {} {
-    tool_hook hold_timing
-    set slack [corner_slack fast min]
-    tool_hook routed_timing
-    return $slack
-}
-
 proc corner_slacks {} {
     set slacks {}
     foreach corner {slow fast} {
@@ -324,9 +315,7 @@ repair_design_step
 record_phase electrical
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
 record_phase setup
-tool_hook hold_timing
-repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
-tool_hook routed_timing
+with_hold_timing { repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options }
 record_phase hold
 report_corners kit_eco_repaired
 
@@ -346,16 +335,14 @@ report_corners kit_eco_routed
 # changes are routed again. Each round's changes join the tables of the
 # phases that made them.
 set eco_rounds 2
-for {set round 1} {$round <= $eco_rounds && ([corner_slack slow max] < $eco_setup_margin || [hold_slack] < 0)} {incr round} {
+for {set round 1} {$round <= $eco_rounds && ([corner_slack slow max] < $eco_setup_margin || [with_hold_timing {corner_slack fast min}] < 0)} {incr round} {
     puts "Kit update: round $round on the routed extraction"
     set round_cells [cell_states]
     set round_nets [net_states]
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
     add_changes setup $round_cells [cell_states]
-    tool_hook hold_timing
-    repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
-    tool_hook routed_timing
+    with_hold_timing { repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options }
     add_changes hold $round_cells [cell_states]
     legalise $round_cells
     record_phase placed
