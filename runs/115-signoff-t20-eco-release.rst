@@ -10,6 +10,9 @@ update ECO of both (records 113 and 114 give the changes since record 112). The 
 built twice, in the main checkout on a build folder that started empty on a new machine, and in
 a fresh clone of the commit with an empty HOME. Both builds gave the same final DEF files byte
 for byte at all four databases, and the same changed-instance lists as the committed ones.
+Commit 0cab546 later moved the routed hold steps of the flow into one procedure. The layouts
+rebuilt after it gave the same final DEF files and netlists byte for byte, so these runs stand
+for it too.
 
 ==========  ========================================  ============  ===================  ==========
 Name        Run                                       Checkout      Started, ended       Verdict
