@@ -126,13 +126,15 @@ FLAT_PART_SPEF     ?= $(BUILD)/signoff/$(CHECK_PARTITION)$(CHECK_SUFFIX)/parasit
 
 flat_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(TOP_MACRO_LIBS)
 flat_env  = TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS) $(TOP_MACRO_LEFS)" \
-  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TOP_SDC=constraints/$(CHECK_TOP).func.sdc \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TOP_SDC=constraints/$(CHECK_TOP).$(flat_mode).sdc \
   PARTITION_NETLIST=$(FLAT_PART_NETLIST) PARTITION_SPEF=$(FLAT_PART_SPEF) \
-  PARTITION_SDC=constraints/$(CHECK_PARTITION).func.sdc
+  PARTITION_SDC=constraints/$(CHECK_PARTITION).$(flat_mode).sdc MODE=$(flat_mode)
+flat_mode = $(or $(4),func)
 
-# $(call flat_timing,CORNER,OUT_DIR,ENVIRONMENT): the partition alone, for
-# the endpoints it times, then the whole design. One corner a session, since
-# a generated clock's latency mixes corners in one.
+# $(call flat_timing,CORNER,OUT_DIR,ENVIRONMENT[,MODE]): the partition alone,
+# for the endpoints it times, then the whole design, in the functional mode
+# unless a mode is given. One corner a session, since a generated clock's
+# latency mixes corners in one.
 define flat_timing
 	rm -rf $(2) && mkdir -p $(2)
 	$(call layout_run,scripts/flat_timing.tcl,$(2)/partition_alone.log,$(flat_env) $(3) \
@@ -143,8 +145,8 @@ define flat_timing
 	  status=$$?; grep -E "^flat_timing" $(2)/flat.log || tail -20 $(2)/flat.log; exit $$status
 endef
 
-.PHONY: flat-timing flat-timing-ss flat-timing-ff flat-timing-bad
-flat-timing: flat-timing-ss flat-timing-ff
+.PHONY: flat-timing flat-timing-ss flat-timing-ff flat-timing-shift-ss flat-timing-shift-ff flat-timing-bad
+flat-timing: flat-timing-ss flat-timing-ff flat-timing-shift-ss flat-timing-shift-ff
 
 flat-timing-ss:
 	$(call flat_timing,SS,$(FLAT_DIR)/SS,$(FLAT_EXTRA))
@@ -153,6 +155,18 @@ flat-timing-ss:
 flat-timing-ff:
 	$(call flat_timing,FF,$(FLAT_DIR)/FF,$(FLAT_EXTRA))
 	grep -q "^flat_timing FF: PASS" $(FLAT_DIR)/FF/flat.log
+
+# Scan shift, with scan_en and test_mode held at 1. The layout flow repairs
+# shift hold with the scan enable free, and sign-off's timer takes a gate's
+# inputs that carry one signal one at a time, so this is the only timing of
+# shift with such inputs switching together.
+flat-timing-shift-ss:
+	$(call flat_timing,SS,$(FLAT_DIR)/shift_SS,$(FLAT_EXTRA),shift)
+	grep -q "^flat_timing SS shift: PASS" $(FLAT_DIR)/shift_SS/flat.log
+
+flat-timing-shift-ff:
+	$(call flat_timing,FF,$(FLAT_DIR)/shift_FF,$(FLAT_EXTRA),shift)
+	grep -q "^flat_timing FF shift: PASS" $(FLAT_DIR)/shift_FF/flat.log
 
 # With the parasitics of the last partition copy left out, its nets stay
 # unannotated and the check must fail on them.

@@ -5,8 +5,10 @@
 set corner    $::env(CORNER)
 set out_dir   $::env(OUT_DIR)
 set scope     [expr {[info exists ::env(SCOPE)] ? $::env(SCOPE) : "flat"}]
+set mode      [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set started   [clock milliseconds]
-set label     [expr {$scope eq "partition" ? "flat_timing $corner partition alone" : "flat_timing $corner"}]
+set label     "flat_timing $corner[expr {$mode eq "func" ? "" : " $mode"}]"
+if {$scope eq "partition"} { append label " partition alone" }
 set alone_file $out_dir/partition_alone.txt
 file mkdir $out_dir
 
@@ -282,7 +284,7 @@ close $status
 # Summary
 # ---------------------------------------------------------------
 set summary [open $out_dir/summary.txt w]
-puts $summary "Flat timing of rce_top at $corner, func mode"
+puts $summary "Flat timing of rce_top at $corner, $mode mode"
 puts $summary ""
 puts $summary [format "%-22s %s" "Top netlist" $::env(TOP_NETLIST)]
 puts $summary [format "%-22s %s" "Top parasitics" $::env(TOP_SPEF)]
