@@ -41,7 +41,7 @@ rce_top,bench_first_alert_latency_cycles,79
 rce_top,bench_partition_event_rate_pct,100
 rce_top,bench_random_event_rate_pct,84.74
 rce_top,bench_reuse_event_rate_pct,5.94
-rce_top,cell_area_um2,4793.09
+rce_top,cell_area_um2,4793.63
 rce_top,core_area_um2,129041
 rce_top,die_area_um2,129911
 rce_top,excepted_endpoints,136
@@ -53,7 +53,7 @@ rce_top,power_mw,248.912
 rce_top,setup_slack_ns,0.020856
 rce_top,synth_cells,23531
 rce_top,timed_endpoints,30142
-rce_top,wire_length_um,369119
+rce_top,wire_length_um,369130
 rce_top_eco,batch_step_cycles,64
 rce_top_eco,bench_batch_contexts,6
 rce_top_eco,bench_batch_interval_cycles,70
@@ -62,16 +62,16 @@ rce_top_eco,bench_first_alert_latency_cycles,79
 rce_top_eco,bench_partition_event_rate_pct,100
 rce_top_eco,bench_random_event_rate_pct,84.74
 rce_top_eco,bench_reuse_event_rate_pct,5.94
-rce_top_eco,cell_area_um2,4870.78
+rce_top_eco,cell_area_um2,4871.95
 rce_top_eco,core_area_um2,129041
 rce_top_eco,die_area_um2,129911
 rce_top_eco,excepted_endpoints,136
 rce_top_eco,exceptions,12
-rce_top_eco,hold_slack_ns,0.005859
+rce_top_eco,hold_slack_ns,0.006984
 rce_top_eco,max_delays_ns,2.727
 rce_top_eco,period_ns,0.909
 rce_top_eco,power_mw,249.154
-rce_top_eco,setup_slack_ns,0.014498
+rce_top_eco,setup_slack_ns,0.016564
 rce_top_eco,synth_cells,23531
 rce_top_eco,timed_endpoints,30142
-rce_top_eco,wire_length_um,370549
+rce_top_eco,wire_length_um,370511
