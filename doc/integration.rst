@@ -13,12 +13,9 @@ specification.
 Two states of the design are handed off. The frozen design is layout run r13 for the partition
 and t20 for the top, t19 with the routed hold repair of record 113, which added 10 hold buffers.
 The ECO design is the same layout after the kit update ECO of the Hagenia-RCE
-specification, section 18. The figures of the frozen design come from the whole sign-off runs of
-r13 (records 006 and 115) and t20 (record 115), and those of the ECO design from the whole
-sign-off runs of the partition ECO and the top ECO (record 115). The whole run of t20 passed every
-check but the level check, because no run of the partition on r13's GDS lay beside it, and so
-counted the partitions with no power. Its power, IR drop, level and clock checks passed when run
-again after the partition's run, and their figures are the ones given here (record 115).
+specification, section 18. The figures of both states come from the whole sign-off runs of the
+four databases in one ``make signoff`` call from a clean clone (record 116), which passed every
+check. They equal those of the earlier runs of records 006 and 115.
 
 
 1. Hand-off views
@@ -278,7 +275,7 @@ the test enable of every clock gate.
 
 The 48 scan inputs and outputs of the top reach the chains listed below. The lengths are those
 that scan stitching wrote into the placement logs of runs t20 and r13, and the polarity is that
-of the scan shift check on the routed netlists of the same runs (``make checks``, record 115).
+of the scan shift check on the routed netlists of the same runs (``make checks``, record 116).
 
 ==========================  ==============================  ============  ===========  ================
 ``scan_in`` / ``scan_out``  Chain                           Clock         Flops        At ``scan_out``
@@ -333,15 +330,15 @@ of the ECO one.
 =========  ======  ===============  ===============  ===============================================
 Level      Share   VDD              VSS              Runs, whole sign-off
 =========  ======  ===============  ===============  ===============================================
-Partition  1.0%    0.87% / 0.87%    0.83% / 0.83%    r13 and partition ECO (records 006 and 115)
-Top        2.0%    1.83% / 1.83%    1.66% / 1.66%    t20 and top ECO (record 115)
+Partition  1.0%    0.87% / 0.87%    0.83% / 0.83%    r13 and partition ECO (record 116)
+Top        2.0%    1.83% / 1.83%    1.66% / 1.66%    t20 and top ECO (record 116)
 Sum        3.0%    2.70% / 2.70%    2.49% / 2.49%    Partition and top added
 =========  ======  ===============  ===============  ===============================================
 
 Power on the bench's sustained workload at TT was 55.25 mW for a partition (r13) and 248.9 mW
 for the top with its four partitions (t20), each partition counted with the figure of its own run
-(records 006 and 115). After the ECO it was 55.28 mW for a partition and 249.2 mW for the top
-(record 115). Both figures, and the drops, rest on the assumed macro power of 13 mW for each
+(record 116). After the ECO it was 55.28 mW for a partition and 249.2 mW for the top
+(record 116). Both figures, and the drops, rest on the assumed macro power of 13 mW for each
 partition and 4 mW for the top's memories (Hagenia-RCE specification, section 10).
 
 
@@ -369,17 +366,19 @@ and no banned instance may remain at any level (Hagenia-RCE specification, secti
 changed 6,678 instances of the partition and 11,693 of the top, which the changed-instance lists
 give one by one with the reason (``doc/eco``).
 
-The sign-off figures of both states are given below. Flat timing is the project's own check
-across the hierarchy, on sign-off's parasitics of both levels (record 113).
+The sign-off figures of both states are given below, from the runs of record 116. Flat timing is
+the project's own check across the hierarchy, on sign-off's parasitics of both levels, in the
+functional mode and in scan shift.
 
 ================================  ===============  ===============  =================  =================
 Figure                            Partition, r13   Partition ECO    Top, t20           Top ECO
-                                  (record 006)     (record 115)     (record 115)       (record 115)
 ================================  ===============  ===============  =================  =================
 Setup slack, SS, ``func``         +68.4 ps         +33.9 ps         +20.9 ps           +16.6 ps
 Hold slack, FF                    +14.7 ps         +23.5 ps         +9.6 ps            +7.0 ps
 Hold slack, SS                    +35.5 ps         +41.9 ps         +33.9 ps           +34.7 ps
 Flat timing, SS setup / FF hold   In the top's     In the top's     +20.5 / +5.4 ps    +16.3 / +5.3 ps
+                                  figure           figure
+Flat timing in shift, FF hold     In the top's     In the top's     +5.4 ps            +5.3 ps
                                   figure           figure
 DRC violations in judged windows  0 in 50 of 247   0 in 50 of 247   0 in 276 of 1,377  0 in 276 of 1,377
 ================================  ===============  ===============  =================  =================

@@ -133,4 +133,6 @@ Notes on the rows:
 - t20 is t19 with the routed hold repair timing gates whose inputs carry one signal as switching
   together (commit 01d7101), which added 10 hold buffers on the AXI write data into the
   configuration unit. Sign-off's figures equal t19's, and flat timing at FF went from -0.2 to
-  +5.4 ps (record 113). Its whole sign-off run is in record 115.
+  +5.4 ps (record 113). Its first whole sign-off run failed the levels check only, having
+  started before the partition's run (record 115). Its whole run in the one ``make signoff``
+  call of record 116 passed.
