@@ -393,9 +393,9 @@ The hand-off views rest on the following, which the chip's own checks should all
   three corners, and the timing figures that rest on these arcs are estimates.
 * Power and IR drop rest on the assumed macro power of section 8, not on memory models.
 * Sign-off's DRC deck runs on a sample of windows, 276 of the top's 1,377 and 50 of the
-  partition's 247. A second draw (``--seed 2``) passed on r13 and t18 (record 109) and on the
-  partition ECO and the top ECO (record 115). t20 has had no second draw, and no run has covered
-  every window. The deck leaves unjudged 376,000 to 380,000 markers at the top and 22,000 to
+  partition's 247. A second draw (``--seed 2``) passed on r13 and t18 (record 109), on the
+  partition ECO and the top ECO (record 115) and on t20 (record 116). No run has covered every
+  window. The deck leaves unjudged 376,000 to 380,000 markers at the top and 22,000 to
   24,000 in the partition, in rules that the kit's stock blocks break too (records 109 and 115).
 * The hand-off SPEF files are the flow's own extraction, which uses sign-off's via resistances
   since record 110. On the worst 100 setup and hold endpoints of r13 and t18, the flow's timing

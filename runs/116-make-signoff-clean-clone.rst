@@ -124,9 +124,27 @@ DRC draw. It passed in 61 minutes, with every figure of the record check within 
 Its DRC check took 3,316 s on the same 276 windows, and its mutant check 1,256 s, with the same
 two survivors (mutants 18 and 93) as the whole runs of section 1.
 
-5. Not run
+5. Second draw of DRC windows on t20
+====================================
+
+The frozen top t20 had one further draw of sign-off's DRC windows in the main checkout, on a
+seed of 2, with four threads beside the release run (``signoff run signoff/rce_top.toml --only
+drc --seed 2``). It passed with no violation in the judged rules:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6261 s
+           note: the deck ran on 276 of the die's 1377 windows; --seed draws others
+           note: 378109 markers lie in 16 rules that stock blocks break too, and are not judged
+
+6. CI
+=====
+
+``.ci/run`` passed on a clean clone of commit c4122d1 with an empty HOME, 7 of 7 steps in 19.5
+minutes, beside the DRC draw of section 5.
+
+7. Not run
 ==========
 
-No run has covered every DRC window, and t20 had no second draw of windows. The ECO database,
-which holds t20's layout but for the changed instances, had one in record 115. The partition
-ECO's row did not change, so its release run of record 115 was not repeated.
+No run has covered every DRC window. The partition ECO's row did not change, so its release run
+of record 115 was not repeated.
