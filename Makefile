@@ -60,8 +60,12 @@ include tools/tools.mk
 # ---------------------------------------------------------------
 # A stage reruns when the content of its inputs changes, not their time.
 # $(call stamp,NAME,FILES) gives a file that changes only with the files' sums.
-stamp = $(shell mkdir -p $(BUILD)/stamps && f=$(BUILD)/stamps/$(1).sum && \
-          md5sum $(2) 2>/dev/null > $$f.new; cmp -s $$f.new $$f || mv $$f.new $$f; rm -f $$f.new; echo $$f)
+# Every make call writes the sums to a file of its own and renames it into
+# place only when they differ, because the steps of make signoff read the
+# Makefile at the same time, and a shared temporary file once let one call
+# take another's half-written sums as a change.
+stamp = $(shell mkdir -p $(BUILD)/stamps && f=$(BUILD)/stamps/$(1).sum && t=$$(mktemp $$f.XXXXXX) && \
+          md5sum $(2) 2>/dev/null > $$t; if cmp -s $$t $$f; then rm -f $$t; else mv -f $$t $$f; fi; echo $$f)
 
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -139,7 +143,7 @@ $(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/5_route.odb \
 
 # GDS: the DEF's wires with the cells' layouts. The kit's fakeram and
 # fakeregfile macros have no layout and stay empty cells.
-$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb flow/lib/stream_gds.py
+$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb $(call stamp,partition_gds,flow/lib/stream_gds.py)
 	$(call stream_gds,$(PARTITION),$(PARTITION_DIR)/final.def,$@,$(PARTITION_DIR)/final_gds.log)
 
 # Views for the top
@@ -152,11 +156,11 @@ view_libs     = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$
 PARTITION_VIEWS := $(VIEW_DIR)/$(PARTITION).lef $(VIEW_DIR)/$(PARTITION).gds \
                    $(foreach corner,slow typical fast,$(VIEW_DIR)/$(PARTITION)_$(corner).lib)
 
-$(VIEW_SDC): $(PARTITION_SDC)
+$(VIEW_SDC): $(call stamp,partition_view_sdc,$(PARTITION_SDC))
 	mkdir -p $(VIEW_DIR)
-	sed '/^set_driving_cell/d' $< > $@
+	sed '/^set_driving_cell/d' $(PARTITION_SDC) > $@
 
-$(VIEW_DIR)/$(PARTITION).lef: $(PARTITION_DIR)/final.odb $(VIEW_SCRIPTS)
+$(VIEW_DIR)/$(PARTITION).lef: $(PARTITION_DIR)/final.odb $(call stamp,partition_views,$(VIEW_SCRIPTS))
 	mkdir -p $(VIEW_DIR)
 	$(call layout_stage,flow/lib/stage_abstract.tcl,$(VIEW_DIR)/abstract.log,$(partition_env) VIEW_DIR=$(VIEW_DIR))
 
@@ -164,21 +168,21 @@ $(VIEW_DIR)/$(PARTITION).gds: $(PARTITION_DIR)/final.gds
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/$(PARTITION)_%.lib: $(PARTITION_DIR)/final.odb $(VIEW_SDC) $(VIEW_SCRIPTS)
+$(VIEW_DIR)/$(PARTITION)_%.lib: $(PARTITION_DIR)/final.odb $(VIEW_SDC) $(call stamp,partition_views,$(VIEW_SCRIPTS))
 	$(call layout_stage,flow/lib/stage_timing_view.tcl,$(VIEW_DIR)/timing_$*.log,$(partition_env) \
 	  SDC_FILE=$(VIEW_SDC) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* LIB_FILES="$(call view_libs,$*)")
 
 # Stage checks
-$(PARTITION_DIR)/reports/checks.rpt: $(PARTITION_DIR)/2_place.odb $(CHECK_SCRIPTS)
+$(PARTITION_DIR)/reports/checks.rpt: $(PARTITION_DIR)/2_place.odb $(call stamp,partition_checks,$(CHECK_SCRIPTS))
 	$(call layout_stage,flow/lib/stage_checks.tcl,$(PARTITION_DIR)/checks.log,$(partition_env) STAGE=2_place)
 	grep -E "^(PASS|FAIL)" $@
 
 # Pictures of the placement and of the routed layout
-$(PARTITION_DIR)/2_place.png: $(PARTITION_DIR)/2_place.odb flow/lib/picture.tcl
+$(PARTITION_DIR)/2_place.png: $(PARTITION_DIR)/2_place.odb $(call stamp,picture,flow/lib/picture.tcl)
 	$(call layout_picture,flow/lib/picture.tcl,$(PARTITION_DIR)/picture.log,\
 	  LEVEL=$(PARTITION) DEF_FILE=$(PARTITION_DIR)/2_place.def PICTURE=$@)
 
-$(PARTITION_DIR)/final.png: $(PARTITION_DIR)/final.odb flow/lib/picture.tcl
+$(PARTITION_DIR)/final.png: $(PARTITION_DIR)/final.odb $(call stamp,picture,flow/lib/picture.tcl)
 	$(call layout_picture,flow/lib/picture.tcl,$(PARTITION_DIR)/picture_final.log,\
 	  LEVEL=$(PARTITION) DEF_FILE=$(PARTITION_DIR)/final.def PICTURE=$@)
 
@@ -200,7 +204,7 @@ PARTITION_REFERENCE := $(PARTITION_DIR)/reference/$(PARTITION).v
 $(PARTITION_REFERENCE): $(PARTITION_DIR)/synth/$(PARTITION).v
 	$(call equiv_reference,$(PARTITION),$@,$(PARTITION_DIR)/synth/rtl.list,scan_out)
 
-$(PARTITION_DIR)/%.equiv.v: $(PARTITION_DIR)/%.v scripts/netlist_without_ports.py
+$(PARTITION_DIR)/%.equiv.v: $(PARTITION_DIR)/%.v $(call stamp,partition_equiv_netlist,scripts/netlist_without_ports.py)
 	python3 scripts/netlist_without_ports.py $< $(PARTITION) scan_out > $@
 
 .PHONY: partition-equiv-synth partition-equiv
@@ -403,11 +407,30 @@ step_after_handoff-check-bad       := handoff
 
 step_pass = $(addprefix $(STEP_DIR)/,$(addsuffix .pass,$(1)))
 
+# Steps that build layout stages, and every step that a step follows
+BUILD_STEPS  := partition top kit-update partition-kit-eco partition-kit-eco-views top-kit-eco
+steps_before  = $(sort $(foreach step,$(step_after_$(1)),$(step) $(call steps_before,$(step))))
+
+# A stage is built by its own step alone. A step first asks make whether the
+# stages of the build steps before it are up to date, and stops with the
+# stage that is not, rather than build it in the folder that other steps
+# read at the same time.
+define step_stages_current
+for step in $(filter $(BUILD_STEPS),$(call steps_before,$(1))); do \
+  if ! $(MAKE) -q --no-print-directory $$$$step > /dev/null 2>&1; then \
+    echo "step $(1): step $$$$step is out of date, and it is not built here:"; \
+    $(MAKE) -q --no-print-directory --debug=b $$$$step 2>&1 | grep "Must remake target" | grep -v "'$$$$step'"; \
+    exit 1; \
+  fi; \
+done
+endef
+
 define signoff_step
 $(call step_pass,$(1)): $(call step_pass,$(step_after_$(1)))
 	@mkdir -p $(STEP_DIR)
 	@echo "=== $(1): started $$$$(date +%H:%M:%S)"
-	@if $(MAKE) -j1 -S --no-print-directory $(1) > $(STEP_DIR)/$(1).log 2>&1; then \
+	@if ( $(call step_stages_current,$(1)) ) > $(STEP_DIR)/$(1).log 2>&1 && \
+	    $(MAKE) -j1 -S --no-print-directory $(1) >> $(STEP_DIR)/$(1).log 2>&1; then \
 	  echo "=== $(1): PASS $$$$(date +%H:%M:%S)"; touch $$@; \
 	else echo "=== $(1): FAIL $$$$(date +%H:%M:%S), the end of $(STEP_DIR)/$(1).log:"; \
 	  tail -20 $(STEP_DIR)/$(1).log; exit 1; fi

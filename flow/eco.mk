@@ -28,16 +28,16 @@ $(PARTITION_ECO_DIR)/final.odb: $(PARTITION_DIR)/final.odb \
 	mkdir -p $(PARTITION_ECO_DIR)
 	$(call layout_stage,flow/lib/stage_kit_eco.tcl,$(PARTITION_ECO_DIR)/kit_eco.log,$(partition_eco_env))
 
-$(PARTITION_ECO_DIR)/final.gds: $(PARTITION_ECO_DIR)/final.odb flow/lib/stream_gds.py
+$(PARTITION_ECO_DIR)/final.gds: $(PARTITION_ECO_DIR)/final.odb $(call stamp,partition_kit_eco_gds,flow/lib/stream_gds.py)
 	$(call stream_gds,$(PARTITION),$(PARTITION_ECO_DIR)/final.def,$@,$(PARTITION_ECO_DIR)/final_gds.log)
 
 # Views for the top, as the frozen flow writes them, from the scaled
 # extraction of the ECO's layout
-$(PARTITION_ECO_VIEW_SDC): $(PARTITION_SDC)
+$(PARTITION_ECO_VIEW_SDC): $(call stamp,partition_view_sdc,$(PARTITION_SDC))
 	mkdir -p $(PARTITION_ECO_VIEW_DIR)
-	sed '/^set_driving_cell/d' $< > $@
+	sed '/^set_driving_cell/d' $(PARTITION_SDC) > $@
 
-$(PARTITION_ECO_VIEW_DIR)/$(PARTITION).lef: $(PARTITION_ECO_DIR)/final.odb $(VIEW_SCRIPTS)
+$(PARTITION_ECO_VIEW_DIR)/$(PARTITION).lef: $(PARTITION_ECO_DIR)/final.odb $(call stamp,partition_views,$(VIEW_SCRIPTS))
 	mkdir -p $(PARTITION_ECO_VIEW_DIR)
 	$(call layout_stage,flow/lib/stage_abstract.tcl,$(PARTITION_ECO_VIEW_DIR)/abstract.log,\
 	  $(partition_env) LEVEL_DIR=$(PARTITION_ECO_DIR) VIEW_DIR=$(PARTITION_ECO_VIEW_DIR))
@@ -46,7 +46,8 @@ $(PARTITION_ECO_VIEW_DIR)/$(PARTITION).gds: $(PARTITION_ECO_DIR)/final.gds
 	mkdir -p $(PARTITION_ECO_VIEW_DIR)
 	cp $< $@
 
-$(PARTITION_ECO_VIEW_DIR)/$(PARTITION)_%.lib: $(PARTITION_ECO_DIR)/final.odb $(PARTITION_ECO_VIEW_SDC) $(VIEW_SCRIPTS)
+$(PARTITION_ECO_VIEW_DIR)/$(PARTITION)_%.lib: $(PARTITION_ECO_DIR)/final.odb $(PARTITION_ECO_VIEW_SDC) \
+    $(call stamp,partition_views,$(VIEW_SCRIPTS))
 	$(call layout_stage,flow/lib/stage_timing_view.tcl,$(PARTITION_ECO_VIEW_DIR)/timing_$*.log,$(partition_env) \
 	  LEVEL_DIR=$(PARTITION_ECO_DIR) SDC_FILE=$(PARTITION_ECO_VIEW_SDC) VIEW_DIR=$(PARTITION_ECO_VIEW_DIR) \
 	  VIEW_CORNER=$* LIB_FILES="$(call view_libs,$*)")

@@ -43,9 +43,10 @@ $(call handoff_folder,$(1),$(2))/$(1).v: $(call handoff_source,$(1),$(2))/final.
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(call handoff_folder,$(1),$(2))/$(1).%.sdc: constraints/$(1).%.sdc
+$(call handoff_folder,$(1),$(2))/$(1).%.sdc: \
+    $(call stamp,handoff_sdc_$(1),$(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc))
 	mkdir -p $$(@D)
-	cp $$< $$@
+	cp constraints/$(1).$$*.sdc $$@
 
 # The level's own extraction, on the rules of its state, serves each corner
 $(call handoff_folder,$(1),$(2))/$(1)_%.spef: $(call handoff_source,$(1),$(2))/final.spef
@@ -53,7 +54,7 @@ $(call handoff_folder,$(1),$(2))/$(1)_%.spef: $(call handoff_source,$(1),$(2))/f
 	cp $$< $$@
 
 $(call handoff_folder,$(1),$(2))/README: $(filter-out %/README,$(call handoff_files,$(1),$(2))) \
-    flow/handoff.mk
+    $(call stamp,handoff_readme,flow/handoff.mk)
 	$$(call handoff_readme,$(1),$(2))
 
 handoff-check-$(1)-$(2): $(call handoff_files,$(1),$(2)) \
@@ -84,9 +85,9 @@ endef
 # without their driving cell.
 HANDOFF_TOP_SDC := $(HANDOFF_DIR)/work/$(TOP).views.sdc
 
-$(HANDOFF_TOP_SDC): $(TOP_SDC)
+$(HANDOFF_TOP_SDC): $(call stamp,handoff_top_sdc,$(TOP_SDC))
 	mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
+	sed '/^set_driving_cell/d' $(TOP_SDC) > $@
 
 handoff_partition_view_dir = $(call handoff_source,$(PARTITION),$(1))/views
 handoff_top_env = LEVEL=$(TOP) LEVEL_DIR=$(call handoff_source,$(TOP),$(1)) FLOW_SCAN_FREE=1 \
@@ -97,14 +98,15 @@ handoff_top_libs = $(call cell_libs,$(HANDOFF_KIT_CORNER_$(2))) $(TOP_MACRO_LIBS
 
 define handoff_top_views
 $(call handoff_folder,$(TOP),$(1))/$(TOP).lef: $(call handoff_source,$(TOP),$(1))/final.odb \
-    $(call handoff_partition_view_dir,$(1))/$(PARTITION).lef $(VIEW_SCRIPTS)
+    $(call handoff_partition_view_dir,$(1))/$(PARTITION).lef $(call stamp,handoff_top_views,$(VIEW_SCRIPTS))
 	mkdir -p $$(@D) $(HANDOFF_LOGS)
 	$$(call layout_stage,flow/lib/stage_abstract.tcl,$(HANDOFF_LOGS)/$(TOP)_$(1)_abstract.log,\
 	  $$(call handoff_top_env,$(1)) LIB_FILES="$$(call handoff_top_libs,$(1),slow)")
 
 $(call handoff_folder,$(TOP),$(1))/$(TOP)_%.lib: $(call handoff_source,$(TOP),$(1))/final.odb \
     $(call handoff_source,$(TOP),$(1))/final.spef $(call handoff_partition_view_dir,$(1))/$(PARTITION).lef \
-    $(call handoff_partition_view_dir,$(1))/$(PARTITION)_%.lib $(HANDOFF_TOP_SDC) $(VIEW_SCRIPTS)
+    $(call handoff_partition_view_dir,$(1))/$(PARTITION)_%.lib $(HANDOFF_TOP_SDC) \
+    $(call stamp,handoff_top_views,$(VIEW_SCRIPTS))
 	mkdir -p $$(@D) $(HANDOFF_LOGS)
 	$$(call layout_stage,flow/lib/stage_timing_view.tcl,$(HANDOFF_LOGS)/$(TOP)_$(1)_timing_$$*.log,\
 	  $$(call handoff_top_env,$(1)) SDC_FILE=$(HANDOFF_TOP_SDC) VIEW_CORNER=$$* \

@@ -145,7 +145,8 @@ define flat_timing
 	  status=$$?; grep -E "^flat_timing" $(2)/flat.log || tail -20 $(2)/flat.log; exit $$status
 endef
 
-.PHONY: flat-timing flat-timing-ss flat-timing-ff flat-timing-shift-ss flat-timing-shift-ff flat-timing-bad
+.PHONY: flat-timing flat-timing-ss flat-timing-ff flat-timing-shift-ss flat-timing-shift-ff flat-timing-bad \
+        flat-timing-shift-bad
 flat-timing: flat-timing-ss flat-timing-ff flat-timing-shift-ss flat-timing-shift-ff
 
 flat-timing-ss:
@@ -179,6 +180,15 @@ flat-timing-bad:
 	if grep -qE "^flat_timing SS: FAIL [0-9]+ nets unannotated" $(FLAT_DIR)/bad/SS/flat.log; then \
 	  echo "flat-timing-bad: failure detected"; \
 	else echo "flat-timing-bad: the check did not fail on the missing parasitics"; exit 1; fi
+
+# The same in scan shift, at the fast corner where shift hold is timed
+flat-timing-shift-bad:
+	if $(MAKE) --no-print-directory flat-timing-shift-ff FLAT_DIR=$(FLAT_DIR)/bad \
+	     FLAT_EXTRA='PARTITION_PATHS="$(FLAT_BAD_PATHS)"'; then \
+	  echo "flat-timing-shift-bad: the missing parasitics were not detected"; exit 1; fi
+	if grep -qE "^flat_timing FF shift: FAIL [0-9]+ nets unannotated" $(FLAT_DIR)/bad/shift_FF/flat.log; then \
+	  echo "flat-timing-shift-bad: failure detected"; \
+	else echo "flat-timing-shift-bad: the check did not fail on the missing parasitics"; exit 1; fi
 
 # ---------------------------------------------------------------
 # Added cells by class
@@ -214,7 +224,7 @@ CHECKS_DATABASE := scan-shift-partition scan-shift-top reset-x-netlist check-tar
 
 .PHONY: checks checks-bad checks-eco
 checks: reset-x-rtl $(CHECKS_DATABASE)
-checks-bad: scan-shift-bad reset-x-bad check-targets-bad flat-timing-bad
+checks-bad: scan-shift-bad reset-x-bad check-targets-bad flat-timing-bad flat-timing-shift-bad
 
 # The same checks on the kit update ECO's netlists, parasitics and sign-off
 # reports, with the banned cells and the frozen macros. The ECO leaves the

@@ -86,12 +86,12 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(call stamp,top_gds,flow/lib/stream_
 	$(call stream_gds,$(TOP),$(TOP_DIR)/final.def,$@,$(TOP_DIR)/final_gds.log)
 
 # Pictures
-$(TOP_DIR)/%.png: $(TOP_DIR)/%.odb flow/lib/picture.tcl
+$(TOP_DIR)/%.png: $(TOP_DIR)/%.odb $(call stamp,picture,flow/lib/picture.tcl)
 	$(call layout_picture,flow/lib/picture.tcl,$(TOP_DIR)/picture_$*.log,\
 	  $(top_env) DEF_FILE=$(TOP_DIR)/$*.def PICTURE=$@)
 
 # Stage checks: endpoints, constraint matches, macros and supplies
-$(TOP_DIR)/reports/checks.rpt: $(TOP_DIR)/2_place.odb $(CHECK_SCRIPTS)
+$(TOP_DIR)/reports/checks.rpt: $(TOP_DIR)/2_place.odb $(call stamp,top_checks,$(CHECK_SCRIPTS))
 	$(call layout_stage,flow/lib/stage_checks.tcl,$(TOP_DIR)/checks.log,$(top_env) STAGE=2_place)
 
 .PHONY: top top-synth top-floorplan top-place top-checks top-clock top-global-route top-route top-eco top-final
