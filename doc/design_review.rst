@@ -2,12 +2,14 @@
 Hagenia-RCE design review
 =========================
 
-The design plan was reviewed before any design work, against the requirements, by reviewers who
-had no part in it and read only the requirements and the plan. Each finding is shown by a failing
-case, and each was fixed in the plan, which the Hagenia-RCE specification now carries. DR-13 to
-DR-15 were found later by reading the plan and were fixed in the same way. DR-16 was found while
-the south strip was integrated with the north strip, and DR-17 by the bench's reset runs. Both
-were fixed in the RTL. DR-18 and DR-19 were found by routing the top and changed its floorplan. Later work that
+The design plan was reviewed before any design work, against the requirements, by reviewers who had
+no part in it and read only the requirements and the plan. Each finding is shown by a failing case,
+and each was fixed in the plan, which the Hagenia-RCE specification now carries. DR-13 to DR-15
+were found later by reading the plan and were fixed in the same way. DR-16 was found while the
+south strip was integrated with the north strip, and DR-17 by the bench's reset runs. Both were
+fixed in the RTL. DR-18 and DR-19 were found by routing the top and changed its floorplan. DR-22 to
+DR-27 come from the review of the release 1.1 change (specification, section 20), by a reviewer who
+read only the specification, the interface and the change, before any work on it. Later work that
 changes the architecture gets the same review.
 
 The findings are listed below. Bench runs are runs of the top-level testbench, and the message
@@ -148,4 +150,40 @@ DR-21  low       In the first cycle of a partition reset   The interface states 
                  ``hit_valid`` is low, against the         reset.                                reset
                  interface, because their flops have no
                  reset.
+DR-22  high      One packet satisfies rule 10 (repeat, ID  The interface defines plain and       Bench run repeat on the
+                 5) and rule 20 (plain, ID 5). Read as     repeat rules. Only plain rules claim  patched copy (release 1.1)
+                 written, the first satisfied rule with    an ID, so the batch gives rule 16 in
+                 the ID yields and rule 20 is dropped,     slot 0 and rule 17 in both slots,
+                 while the change says a repeat rule       with two drops.
+                 claims no ID, so rule 20 is sent. In a
+                 two-slot batch with rules 16 (repeat),
+                 17 and 18 (plain, ID 5) the readings
+                 give two or three alerts.
+DR-23  high      Rule 16 (repeat, ID 5) is picked in       A claim decision, enabled and plain   Bench run repeat: a repeat
+                 cycle n and rule 17 (plain, ID 5, same    and not seen, drives the look-ahead   rule ahead of and behind a
+                 slot) in n + 1. The look-ahead compare    compare and the bitmap clock gate,    plain rule of the same ID in
+                 with the alert ahead, unqualified, drops  and a drop decision, enabled and      adjacent picks, and plain,
+                 rule 17, and a later plain rule of ID 5   plain and seen, drives DROP_COUNT     repeat, plain
+                 is sent in its place.                     (specification, section 20.1).
+DR-24  medium    Plain rule 3 and repeat rule 7, both ID   The interface gives the new bound,    Interface, sections 5.1 and
+                 5, give two alerts of one packet with     one alert an ID from plain rules      5.2; bench run repeat
+                 the same flow tag, context and ID,        plus one a repeat rule, and states
+                 against the rule that each ID is          that the alert word does not show
+                 reported once a packet.                   the repeat bit.
+DR-25  medium    Software written for release 1.0 stores   Bits 29:15 are written 0, and         Interface, section 8.5
+                 1 in bit 30 of two rules with ID 5.       software for release 1.0 must write
+                 Release 1.0 gives one alert and one       bit 30 as 0. No INFO feature bit is
+                 drop, release 1.1 two alerts, and INFO    added, since it would change the
+                 reads the same in both.                   configuration unit's read path in
+                                                           the ECO.
+DR-26  medium    The change names no start database. The   The ECO starts from the top after     Specification, section 20.2;
+                 frozen top still holds banned xp33        the kit update ECO, with its own      the release 1.1 sign-off
+                 cells, and the kit update ECO's sign-off  configuration that keeps outline,     configuration
+                 table keeps the logic apart from sizes    pins and pin order. The new flop
+                 and buffers, which a new flop breaks.     joins an existing chain, with no new
+                                                           scan port and no new stage.
+DR-27  low       Plain rule 1, repeat rule 2 and plain     ALERT_COUNT counts every queued       Bench run repeat (counters
+                 rule 3, all ID 5, in one packet. The      alert, repeat alerts included, and    read back)
+                 interface does not say whether the        every satisfied enabled rule adds
+                 repeat alert counts in ALERT_COUNT.       one to exactly one counter.
 =====  ========  ========================================  ====================================  ============================

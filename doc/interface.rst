@@ -262,6 +262,10 @@ Bits   Field        Content
 6:0    Context      ``end_context`` of the packet
 =====  ===========  ==============================
 
+The alert word does not show a rule's repeat bit (release 1.1, section 8.5). A repeat alert
+carries the flow tag, context and alert ID of its packet and can share them with a plain alert of
+the same packet, from which it differs in the Rule field.
+
 5.2 Matching and dedupe
 -----------------------
 
@@ -270,10 +274,20 @@ partition, so mask bit b is tested against global fragment 256p + b. A packet sa
 when the mask is not zero and every fragment that the mask requires was hit by an event of the
 packet. A satisfied rule yields an alert when its action enable is 1.
 
-Within one packet each alert ID is reported once. The first satisfied rule in the order of
-section 5.3 with a given ID yields the alert. Every later satisfied rule of the same packet with
-that ID is dropped and counted in DROP_COUNT. A rule whose action enable is 0 yields no alert and
-no drop, and does not claim its ID. IDs are not compared between packets.
+A rule with action enable 1 is a plain rule when its repeat bit is 0 and a repeat rule when it is
+1. The repeat bit takes effect from release 1.1. In release 1.0 it has no function, and every
+rule with action enable 1 is a plain rule.
+
+Within one packet, the first satisfied plain rule with a given alert ID, in the order of section
+5.3, yields its alert and claims the ID. Every later satisfied plain rule of the same packet with
+that ID is dropped and counted in DROP_COUNT. A satisfied repeat rule yields its alert wherever it
+stands in the order, claims no ID and is never counted in DROP_COUNT. A rule whose action enable
+is 0 yields no alert and no drop, and claims nothing, whatever its repeat bit. Each pick is judged
+by the action word read at that pick (section 10). IDs are not compared between packets.
+
+A packet therefore yields at most one alert for each alert ID from plain rules, and one more for
+each satisfied repeat rule. Every satisfied rule with action enable 1 adds one to exactly one of
+ALERT_COUNT and DROP_COUNT.
 
 5.3 Order
 ---------
@@ -390,9 +404,9 @@ Byte address      Name            Access  Content
 0x0004            STATUS          RW1C    Sticky error flags, in the AXI domain
 0x0008            EVENT_COUNT     RO      Events accepted on the four lanes
 0x000C            PACKET_COUNT    RO      Packet-ends accepted
-0x0010            ALERT_COUNT     RO      Alerts queued for output
-0x0014            DROP_COUNT      RO      Alerts dropped because their ID was already reported
-                                          for the packet
+0x0010            ALERT_COUNT     RO      Alerts queued for output, repeat alerts included
+0x0014            DROP_COUNT      RO      Alerts of plain rules dropped because their ID was
+                                          already claimed for the packet
 0x0018            INFO            RO      Build parameters
 0x1000 to 0x1FFC  Fragment table  RW      Entry of global fragment F = 256p + f at 0x1000 +
                                           0x400 x p + 4 x f
@@ -474,10 +488,16 @@ the action table.
 Bits   Field        Description
 =====  ===========  ============================================
 31     enable       The rule yields alerts
+30     repeat       From release 1.1, with enable 1: the rule's alerts are
+                    never dropped and claim no ID (section 5.2). Stored
+                    and read back. In release 1.0, no function
 14:8   action code  Copied to the alert word
 7:0    alert ID     Copied to the alert word and used for dedupe
-30:15               Stored and read back, no function
+29:15               Stored and read back, no function. Write 0
 =====  ===========  ============================================
+
+Software written for release 1.0 must write bit 30 as 0 to keep its behaviour on release 1.1.
+INFO reads the same in both releases.
 
 8.6 Flow tags
 -------------
@@ -571,6 +591,10 @@ Action row            A rule-action write is a read-modify-write of the 128-bit 
                       picked before the write use the old word and alerts picked after it the
                       new one. The order against traffic is free. Alerts of a packet whose
                       packet-end transfer comes after the write response use the new word.
+                      The enable, repeat bit, action code and alert ID of one alert come from
+                      the one word read at its pick, so a changed repeat bit takes effect
+                      from the first pick after the write, and the claims of earlier picks
+                      of the packet stand (release 1.1).
 Flow tag row          A read returns the tag of the last packet-end of that context released
                       before the read reaches the table. Against a packet-end accepted less
                       than 8 ``core_clk`` cycles before the read address transfer, or still

@@ -15,8 +15,9 @@ flow tag. An event sets one bit of a 256-bit vector kept for its context in the 
 owns the fragment, when its offset falls in a window that the fragment table allows. At packet
 end the vectors of up to BATCH_CONTEXTS packets are tested together against every rule's
 required-fragment mask. Each rule that a packet satisfies gives a 64-bit alert for the policy
-engine, unless the packet has already reported the rule's alert ID. Configuration is 32-bit
-AXI4-Lite.
+engine, unless the packet has already reported the rule's alert ID. From release 1.1 a rule whose
+repeat bit is set gives its alert in every case and reports no ID (section 20). Configuration is
+32-bit AXI4-Lite.
 
 The design has two levels. Four copies of the hardened partition ``rce_partition`` hold 256 rules
 each, and the top level ``rce_top`` holds them with the logic that steers events, runs the batch
@@ -304,9 +305,11 @@ Edge  Register           Work
                          queue is empty.
 4     Rule-action read   The lowest set bit of the working register is picked and cleared in
                          the same cycle. Its rule addresses row R[9:2] of the action table.
-5     Check registers    Word R[1:0] is selected, with its enable, action code and alert ID.
+5     Check registers    Word R[1:0] is selected, with its enable, action code and alert ID,
+                         and from release 1.1 its repeat bit.
 6     Alert register     The alert is dropped when its ID is set in the slot's bitmap, and
-                         otherwise the bit is set. A batch header takes effect here.
+                         otherwise the bit is set. A batch header takes effect here. A repeat
+                         alert (release 1.1) is never dropped and leaves the bitmap unchanged.
 7     Output register    The alert FIFO is bypassed when empty, and ``alert_valid`` rises.
 ====  =================  =====================================================================
 
@@ -339,6 +342,13 @@ A header token passes down the
 encoder pipeline like an alert. At the bitmap check it loads the slot registers with the batch's
 contexts and flow tags and clears the bitmaps, so the last alerts of a batch are checked against
 their own packets. Each slot has one 256-bit reported-ID bitmap behind its own clock gate.
+
+The bitmap is read one stage early, at the check registers, so it does not yet hold the bit that
+the pick directly ahead sets, nor the clear by a header directly ahead. Both are applied by
+compare: a header ahead makes the bit read as clear, and an alert ahead of the same slot and ID
+that sets its bit makes it read as set. From release 1.1 only an alert that claims its ID counts
+for that compare, so a repeat alert ahead neither sets the bit nor masks it. One claim decision
+drives the bitmap's clock gate and the compare, and one drop decision drives DROP_COUNT.
 
 A rule-action write takes two encoder cycles. The first reads the row, and the second writes it
 back from the macro's read latch with one word replaced, so the latch serves as the 128-bit
@@ -425,7 +435,8 @@ Total, from the unit test of ``rce_top`` (limit 82)                           80
 The north strip takes 5 cycles from the packet-end transfer to the load in the partition pin
 register in this case, and 3 for a packet-end alone. The south strip takes 7 cycles from a hit
 word at the partition pins to ``alert_valid``. A register stage added anywhere on this path must
-be taken out of another row. The testbench measures the total in its latency run.
+be taken out of another row. The testbench measures the total in its latency run. The repeat bit
+of release 1.1 is registered beside the enable in the check registers and adds no stage.
 
 
 10. Memories
@@ -813,3 +824,47 @@ closing flags lets a packet-end leave while an event taken at the same edge is s
 (94 states). ``make model-bad`` runs both. A copy of the model that required three cycles between
 tag writes failed after 57,265 states, which corrected the tag write spacing in section 4 to every
 other cycle; the completion unit already assumed every other cycle.
+
+
+20. Release 1.1
+===============
+
+Release 1.1 gives bit 30 of a rule's action word, which release 1.0 stores with no function, the
+meaning of a repeat bit. A satisfied rule with action enable 1 and repeat bit 1 yields its alert
+even when a plain rule of the packet has already reported its alert ID, claims no ID and is never
+counted in DROP_COUNT. Every other rule behaves as in release 1.0, and with every repeat bit at 0
+the whole block does, including the order of section 7 and the alert queue's free space, since a
+repeat pick still yields exactly one alert or none. The outcome at the ports is given in the
+Hagenia-RCE interface, sections 5.2 and 8.5.
+
+20.1 Logic
+----------
+
+The encoder registers the repeat bit of the selected word beside the enable, with a core reset
+to 0, so it is known from the first cycle after a reset. Its three decisions are listed below,
+for an alert at the alert register (``check_alert`` is a valid pick, not a header, with enable 1).
+
+=========  ==============================================  =======================================
+Decision   Condition                                       Drives
+=========  ==============================================  =======================================
+Send       ``check_alert`` and (not seen or repeat)        FIFO write and ALERT_COUNT
+Claim      ``check_alert`` and not seen and not repeat     The slot's bitmap and the look-ahead
+Drop       ``check_alert`` and seen and not repeat         DROP_COUNT
+=========  ==============================================  =======================================
+
+No register stage is added, so the latency budget of section 9 holds unchanged.
+
+20.2 ECO
+--------
+
+Release 1.1 is a functional ECO of the top only, on its routed database after the kit update ECO,
+with the partition's kit update views unchanged. The released RTL, bench and model stay as they
+are. Their changes stand in one patch (``eco/release_1_1/repeat.patch``), which make applies to
+a copy (``make release-1.1-sources``), and the ECO stage makes only the repeat flop and the gates
+of the three decisions. It places them beside the logic that they join, legalizes only them,
+routes again only the nets whose pins changed, and repairs timing on the scaled extraction with
+the kit update's don't-use list in force. The new flop joins an existing ``core_clk`` scan chain,
+whose length stays at 500 flops or fewer, and no scan port is added. The sign-off configuration of
+release 1.1 holds the layout to the outline, pins and pin order of the top after the kit update
+ECO, and its netlist equal to the patched RTL synthesized again.
+
