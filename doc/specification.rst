@@ -840,9 +840,10 @@ Hagenia-RCE interface, sections 5.2 and 8.5.
 20.1 Logic
 ----------
 
-The encoder registers the repeat bit of the selected word beside the enable, with a core reset
-to 0, so it is known from the first cycle after a reset. Its three decisions are listed below,
-for an alert at the alert register (``check_alert`` is a valid pick, not a header, with enable 1).
+The encoder registers the repeat bit of the selected word beside the enable, and loads it only
+with a pick, so that it reads 0 from the first cycles of a core reset on while the action table
+still holds unwritten words. Its three decisions are listed below, for an alert at the alert
+register (``check_alert`` is a valid pick, not a header, with enable 1).
 
 =========  ==============================================  =======================================
 Decision   Condition                                       Drives
