@@ -16,9 +16,15 @@ CHECK_SUFFIX ?=
 CHECK_INPUT  ?= 2_place.odb
 CHECKS_DIR   := $(BUILD)/checks$(CHECK_SUFFIX)
 
-check_level_dir = $(BUILD)/$(1)$(CHECK_SUFFIX)
+# A level can take a state of its own: release 1.1 checks its top after the
+# functional ECO with the partition after the kit update ECO.
+CHECK_PARTITION_SUFFIX ?= $(CHECK_SUFFIX)
+CHECK_TOP_SUFFIX       ?= $(CHECK_SUFFIX)
+level_suffix = $(if $(filter $(CHECK_PARTITION),$(1)),$(CHECK_PARTITION_SUFFIX),$(CHECK_TOP_SUFFIX))
+
+check_level_dir = $(BUILD)/$(1)$(call level_suffix,$(1))
 check_input     = $(call check_level_dir,$(1))/$(CHECK_INPUT)
-check_report    = $(BUILD)/signoff/$(1)$(CHECK_SUFFIX)/report.json
+check_report    = $(BUILD)/signoff/$(1)$(call level_suffix,$(1))/report.json
 
 # Netlist of a level from its latest stage; expanded when the recipe runs
 level_netlist = $(lastword $(wildcard $(addprefix $(call check_level_dir,$(1))/,2_place.v 3_clock.v \
@@ -28,11 +34,14 @@ level_netlist = $(lastword $(wildcard $(addprefix $(call check_level_dir,$(1))/,
 # Scan shift
 # ---------------------------------------------------------------
 # The chains are read from the frozen level's placement log in both states.
-# The ECO adds no flop and keeps the stitched order, and writes no such log.
+# The kit update ECO adds no flop and keeps the stitched order, and writes no
+# such log. A state that adds flops names its own log in CHECK_CHAINS_LEVEL.
 # $(call scan_shift,LEVEL,OUT_DIR,OPTIONS,MODELS)
+check_chains = $(or $(CHECK_CHAINS_$(1)),$(BUILD)/$(1)/2_place.log)
+
 define scan_shift
 	python3 scripts/scan_shift.py --top $(1) --netlist $(call level_netlist,$(1)) $(3) \
-	  --chains $(BUILD)/$(1)/2_place.log --cells $(CELL_MODELS) --out $(2) $(4)
+	  --chains $(call check_chains,$(1)) --cells $(CELL_MODELS) --out $(2) $(4)
 	$(call sim_netlist,$(2)/files.f,scan_shift_tb,$(2)/sim.log) || { tail -20 $(2)/sim.log; exit 1; }
 	grep -E "^(PASS|FAIL|scan_shift)" $(2)/sim.log
 endef
@@ -58,22 +67,27 @@ scan-shift-bad: $(BUILD)/$(CHECK_PARTITION)/2_place.odb
 # ---------------------------------------------------------------
 # Control outputs after reset
 # ---------------------------------------------------------------
-# $(call reset_x_check,OUT_DIR,OPTIONS,FILES,SIMULATION)
+# $(call reset_x_check,OUT_DIR,OPTIONS,FILES,SIMULATION). Registers named in
+# CHECK_RESET_SIGNALS_RTL and CHECK_RESET_SIGNALS_NETLIST (NAME=PATH) must be
+# known after reset too.
 define reset_x_check
 	python3 -B scripts/reset_x_check.py --top $(CHECK_TOP) --out $(1) $(2) $(3)
 	$(call $(4),$(1)/files.f,reset_x_check_tb,$(1)/sim.log) || { tail -20 $(1)/sim.log; exit 1; }
 	grep -E "^(PASS|FAIL|reset_x_check)" $(1)/sim.log
 endef
 
-CHECK_TOP_RTL = $(SIM_MODELS) $(call design_files,designs/$(CHECK_TOP).json)
+CHECK_DESIGN  ?= designs/$(CHECK_TOP).json
+CHECK_TOP_RTL  = $(SIM_MODELS) $(call design_files,$(CHECK_DESIGN))
 
 .PHONY: reset-x-rtl reset-x-netlist reset-x-bad
 reset-x-rtl:
-	$(call reset_x_check,$(CHECKS_DIR)/reset_rtl,--include rtl,$(CHECK_TOP_RTL),sim_rtl)
+	$(call reset_x_check,$(CHECKS_DIR)/reset_rtl,--include rtl \
+	  $(addprefix --signal ,$(CHECK_RESET_SIGNALS_RTL)),$(CHECK_TOP_RTL),sim_rtl)
 	grep -q "^reset_x_check: all" $(CHECKS_DIR)/reset_rtl/sim.log
 
 reset-x-netlist: $(call check_input,$(CHECK_TOP)) $(call check_input,$(CHECK_PARTITION))
-	$(call reset_x_check,$(CHECKS_DIR)/reset_netlist,--cells $(CELL_MODELS),\
+	$(call reset_x_check,$(CHECKS_DIR)/reset_netlist,--cells $(CELL_MODELS) \
+	  $(addprefix --signal ,$(CHECK_RESET_SIGNALS_NETLIST)),\
 	  $(SIM_MODELS) $(call level_netlist,$(CHECK_PARTITION)) $(call level_netlist,$(CHECK_TOP)),sim_netlist)
 	grep -q "^reset_x_check: all" $(CHECKS_DIR)/reset_netlist/sim.log
 
@@ -121,8 +135,8 @@ FLAT_TOP_DIR       ?= $(call check_level_dir,$(CHECK_TOP))
 FLAT_PARTITION_DIR ?= $(call check_level_dir,$(CHECK_PARTITION))
 FLAT_TOP_NETLIST   ?= $(FLAT_TOP_DIR)/final.v
 FLAT_PART_NETLIST  ?= $(FLAT_PARTITION_DIR)/final.v
-FLAT_TOP_SPEF      ?= $(BUILD)/signoff/$(CHECK_TOP)$(CHECK_SUFFIX)/parasitics/$(1).spef
-FLAT_PART_SPEF     ?= $(BUILD)/signoff/$(CHECK_PARTITION)$(CHECK_SUFFIX)/parasitics/$(1).spef
+FLAT_TOP_SPEF      ?= $(BUILD)/signoff/$(CHECK_TOP)$(CHECK_TOP_SUFFIX)/parasitics/$(1).spef
+FLAT_PART_SPEF     ?= $(BUILD)/signoff/$(CHECK_PARTITION)$(CHECK_PARTITION_SUFFIX)/parasitics/$(1).spef
 
 flat_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(TOP_MACRO_LIBS)
 flat_env  = TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS) $(TOP_MACRO_LEFS)" \

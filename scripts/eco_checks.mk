@@ -6,7 +6,8 @@ ECO_LEVELS     := $(CHECK_PARTITION) $(CHECK_TOP)
 ECO_LIST_DIR   := doc/eco
 KIT_UPDATE_DIR ?= $(BUILD)/kit_update
 
-eco_dir = $(BUILD)/$(1)_eco
+# A state after another ECO names a level's folder in ECO_DIR_LEVEL.
+eco_dir = $(or $(ECO_DIR_$(1)),$(BUILD)/$(1)_eco)
 
 # LEF files that define every master of a level
 level_lefs_$(CHECK_PARTITION) = $(CELL_LEFS) $(MACRO_LEFS)

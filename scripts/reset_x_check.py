@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--cells", help="folder of the kit's cell models, for a netlist")
     parser.add_argument("--break-reset", metavar="FILE:REGISTER",
                         help="check a copy of FILE without the reset of REGISTER")
+    parser.add_argument("--signal", action="append", default=[], metavar="NAME=PATH",
+                        help="also check an internal signal, by its path below the top")
     parser.add_argument("files", nargs="+", help="sources, the top's last")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -75,19 +77,26 @@ def main():
             value = "1'b1" if IDLE_HIGH.match(name) else "0"
         bindings.append(f"    .{name}({value})")
 
-    # Checks, one for each control output
+    # Checks, one for each control output and each named signal
+    signals = [(name, name) for name in control]
+    for entry in args.signal:
+        name, _, path = entry.partition("=")
+        if not path or len(name) > 24:
+            sys.exit(f"reset_x_check: signal {entry} is not NAME=PATH with a name of 24 characters or fewer")
+        signals.append((name, path))
     checks = []
-    for index, name in enumerate(control):
-        checks.append(f"        if (^dut.{name} === 1'bx) begin\n"
+    for index, (name, path) in enumerate(signals):
+        checks.append(f"        if (^dut.{path} === 1'bx) begin\n"
                       f"            last_unknown[{index}] = cycle;\n"
                       f"            unknown[{index}] = unknown[{index}] + (cycle >= EFFECT);\n"
                       f"        end")
     verdicts = []
-    for index, name in enumerate(control):
+    for index, (name, path) in enumerate(signals):
         verdicts.append(f"    report({index}, \"{name}\");")
+    kind = "control outputs and registers" if args.signal else "control outputs"
 
     bench = open(os.path.join(os.path.dirname(__file__), "reset_x_check_tb.v")).read()
-    for key, value in (("TOP_VALUE", args.top), ("OUTPUTS_VALUE", str(len(control))),
+    for key, value in (("TOP_VALUE", args.top), ("OUTPUTS_VALUE", str(len(signals))), ("KIND_VALUE", kind),
                        ("RESET_VALUE", str(RESET_CYCLES)), ("EFFECT_VALUE", str(EFFECT_CYCLES)),
                        ("IDLE_VALUE", str(IDLE_CYCLES)), ("    BINDINGS", ",\n".join(bindings)),
                        ("        CHECKS", "\n".join(checks)), ("    VERDICTS", "\n".join(verdicts))):
@@ -106,6 +115,8 @@ def main():
             for name in model_files(args.cells, flavours, args.out):
                 stream.write(f"-v {name}\n")
     print(f"reset_x_check: {len(control)} control outputs of {args.top}: {' '.join(control)}")
+    for name, path in signals[len(control):]:
+        print(f"reset_x_check: signal {name} at {path}")
 
 
 if __name__ == "__main__":

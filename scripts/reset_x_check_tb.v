@@ -66,9 +66,9 @@ initial begin
 
     VERDICTS
     if (failures == 0) begin
-        $display("reset_x_check: all %0d control outputs known", OUTPUTS);
+        $display("reset_x_check: all %0d KIND_VALUE known", OUTPUTS);
     end else begin
-        $display("reset_x_check: %0d of %0d control outputs unknown after reset", failures, OUTPUTS);
+        $display("reset_x_check: %0d of %0d KIND_VALUE unknown after reset", failures, OUTPUTS);
     end
     $finish;
 end
