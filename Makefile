@@ -320,6 +320,11 @@ include scripts/eco_checks.mk
 include scripts/kit_update.mk
 
 # ---------------------------------------------------------------
+# Release 1.1
+# ---------------------------------------------------------------
+include eco/release_1_1.mk
+
+# ---------------------------------------------------------------
 # Pictures for the documents
 # ---------------------------------------------------------------
 # Coarser copies of the routed layouts as they stand in build/, committed

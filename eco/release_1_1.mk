@@ -1,0 +1,62 @@
+# ---------------------------------------------------------------
+# release_1_1.mk  Patched sources of release 1.1
+# ---------------------------------------------------------------
+
+# The released RTL, bench and model stay as they are. Release 1.1 builds
+# from a copy of them with the patch applied, and its design description
+# (designs/rce_top_repeat.json) names the copy.
+RELEASE_1_1_DIR    := $(BUILD)/release_1_1
+RELEASE_1_1_PATCH  := eco/release_1_1/repeat.patch
+RELEASE_1_1_DESIGN := designs/rce_top_repeat.json
+RELEASE_1_1_COPY   := $(RELEASE_1_1_DIR)/patched
+
+$(RELEASE_1_1_COPY): $(call stamp,release_1_1_sources,$(wildcard rtl/*.v rtl/*.vh) tb/rce_tb.sv \
+                       model/rce_model.py $(RELEASE_1_1_PATCH))
+	rm -rf $(RELEASE_1_1_DIR)/rtl $(RELEASE_1_1_DIR)/tb $(RELEASE_1_1_DIR)/model
+	mkdir -p $(RELEASE_1_1_DIR)/tb $(RELEASE_1_1_DIR)/model
+	cp -r rtl $(RELEASE_1_1_DIR)/rtl
+	cp tb/rce_tb.sv $(RELEASE_1_1_DIR)/tb/
+	cp model/rce_model.py $(RELEASE_1_1_DIR)/model/
+	patch -p1 -d $(RELEASE_1_1_DIR) --no-backup-if-mismatch < $(RELEASE_1_1_PATCH)
+	touch $@
+
+.PHONY: release-1.1-sources
+release-1.1-sources: $(RELEASE_1_1_COPY)
+
+# ---------------------------------------------------------------
+# Patched RTL synthesized again
+# ---------------------------------------------------------------
+# The netlist that the ECO's layout must equal, as synthesis makes it from
+# the patched RTL, with the partition a black box timed by its ECO view
+REPEAT_DIR := $(BUILD)/$(TOP)_repeat
+REPEAT_RTL  = $(patsubst rtl/%,$(RELEASE_1_1_DIR)/rtl/%,$(TOP_RTL))
+
+$(REPEAT_DIR)/synth/$(TOP).v: SYNTH_LIBS := $(call cell_libs,SS) $(TOP_MACRO_LIBS) $(MACRO_LIBS) \
+                                            $(PARTITION_ECO_VIEW_DIR)/$(PARTITION)_slow.lib
+$(REPEAT_DIR)/synth/$(TOP).v: export SYNTH_BLACKBOXES := $(PARTITION)
+$(REPEAT_DIR)/synth/$(TOP).v: $(RELEASE_1_1_COPY) \
+    $(call stamp,repeat_synth,$(TOP_SDC) tools/synth.tcl $(PARTITION_ECO_VIEW_DIR)/$(PARTITION)_slow.lib)
+	rm -rf $(REPEAT_DIR)/synth
+	mkdir -p $(REPEAT_DIR)/synth
+	printf '%s\n' $(REPEAT_RTL) > $(REPEAT_DIR)/synth/rtl.list
+	$(call synthesize,$(TOP),$(REPEAT_DIR)/synth,$(REPEAT_DIR)/synth/rtl.list,$(TOP_SDC))
+
+.PHONY: repeat-synth
+repeat-synth: $(REPEAT_DIR)/synth/$(TOP).v
+
+# ---------------------------------------------------------------
+# Project checks of release 1.1
+# ---------------------------------------------------------------
+# The checks of the kit update ECO, on the top after the functional ECO with
+# the partition after the kit update ECO, with the RTL reset check on the
+# patched copy. The repeat register must be known after reset.
+REPEAT_REGISTER := u_encoder.check_repeat$$_SDFF_PP0_
+REPEAT_CHECKS   := CHECK_SUFFIX=_repeat CHECK_PARTITION_SUFFIX=_eco CHECK_INPUT=final.v \
+  CHECK_DESIGN=$(RELEASE_1_1_DESIGN) CHECK_CHAINS_$(TOP)=$(REPEAT_DIR)/repeat_eco.log \
+  ECO_DIR_$(TOP)=$(REPEAT_DIR) ECO_TOP_NETLIST=$(REPEAT_DIR)/final.v \
+  CHECK_RESET_SIGNALS_RTL=check_repeat=u_encoder.check_repeat \
+  CHECK_RESET_SIGNALS_NETLIST='check_repeat=\$(REPEAT_REGISTER) .QN'
+
+.PHONY: checks-repeat
+checks-repeat: $(RELEASE_1_1_COPY)
+	$(MAKE) --no-print-directory $(REPEAT_CHECKS) reset-x-rtl $(CHECKS_DATABASE) check-banned check-macros-frozen
