@@ -323,6 +323,8 @@ include scripts/kit_update.mk
 # Release 1.1
 # ---------------------------------------------------------------
 include eco/release_1_1.mk
+include flow/repeat_eco.mk
+include flow/equiv.mk
 
 # ---------------------------------------------------------------
 # Pictures for the documents
