@@ -49,13 +49,13 @@ repeat-synth: $(REPEAT_DIR)/synth/$(TOP).v
 # ---------------------------------------------------------------
 # The checks of the kit update ECO, on the top after the functional ECO with
 # the partition after the kit update ECO, with the RTL reset check on the
-# patched copy. The repeat register must be known after reset.
-REPEAT_REGISTER := u_encoder.check_repeat$$_SDFF_PP0_
-REPEAT_CHECKS   := CHECK_SUFFIX=_repeat CHECK_PARTITION_SUFFIX=_eco CHECK_INPUT=final.v \
+# patched copy. The repeat register must be known after reset, in the
+# netlist by its inverted output, a net that the ECO stage names.
+REPEAT_CHECKS := CHECK_SUFFIX=_repeat CHECK_PARTITION_SUFFIX=_eco CHECK_INPUT=final.v \
   CHECK_DESIGN=$(RELEASE_1_1_DESIGN) CHECK_CHAINS_$(TOP)=$(REPEAT_DIR)/repeat_eco.log \
   ECO_DIR_$(TOP)=$(REPEAT_DIR) ECO_TOP_NETLIST=$(REPEAT_DIR)/final.v \
   CHECK_RESET_SIGNALS_RTL=check_repeat=u_encoder.check_repeat \
-  CHECK_RESET_SIGNALS_NETLIST='check_repeat=\$(REPEAT_REGISTER) .QN'
+  CHECK_RESET_SIGNALS_NETLIST=check_repeat_n=eco_repeat_n
 
 .PHONY: checks-repeat
 checks-repeat: $(RELEASE_1_1_COPY)
