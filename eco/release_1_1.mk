@@ -60,3 +60,19 @@ REPEAT_CHECKS := CHECK_SUFFIX=_repeat CHECK_PARTITION_SUFFIX=_eco CHECK_INPUT=fi
 .PHONY: checks-repeat
 checks-repeat: $(RELEASE_1_1_COPY)
 	$(MAKE) --no-print-directory $(REPEAT_CHECKS) reset-x-rtl $(CHECKS_DATABASE) check-banned check-macros-frozen
+
+# ---------------------------------------------------------------
+# Instances changed by the functional ECO
+# ---------------------------------------------------------------
+# The list starts from the top after the kit update ECO. The stage has no
+# electrical phase, because it stops on a limit miss at a new cell rather
+# than repairing it, so that reason is counted but never given.
+REPEAT_PHASES  := start edit=function setup=setup hold=hold placed=placement
+REPEAT_REASONS := function setup hold electrical placement
+
+.PHONY: repeat-eco-list
+repeat-eco-list:
+	python3 -B scripts/changed_instances.py --level $(TOP) --eco-name "functional ECO of release 1.1" \
+	  --start-def $(BUILD)/$(TOP)_eco/final.def --eco-dir $(REPEAT_DIR) \
+	  --phases $(REPEAT_PHASES) --reasons $(REPEAT_REASONS) \
+	  --dont-use $(KIT_UPDATE_DIR)/dont_use.txt --out $(ECO_LIST_DIR)/$(TOP)_repeat_changed.csv
