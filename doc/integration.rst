@@ -409,3 +409,31 @@ The hand-off views rest on the following, which the chip's own checks should all
   gave the figures of section 9.
 * The constraints source the sign-off command's SDC procedures, ``/opt/signoff/sdc.tcl``, whose
   ``at_mean_arrival`` counts the port budgets from the mean clock arrival at the port registers.
+
+
+11. Release 1.1
+===============
+
+Release 1.1 gives bit 30 of a rule's action word the function of a repeat bit (Hagenia-RCE
+interface, sections 5.2 and 8.5). It is a functional ECO of the top after the kit update ECO,
+with the partition unchanged. The changes seen by chip integration are listed below.
+
+=====================  =========================================================================
+Item                   Change in release 1.1
+=====================  =========================================================================
+Pins                   None. Outline, pins, pin order and macro placement equal those of the
+                       top after the kit update ECO.
+Alert word             None in its fields. A repeat alert can share the flow tag, context and
+                       alert ID of another alert of its packet.
+Action word, bit 30    Repeat bit. Software written for release 1.0 must write it as 0.
+ALERT_COUNT            Counts repeat alerts as well.
+DROP_COUNT             Counts only plain rules' drops.
+INFO                   Unchanged, so software cannot read the release from it.
+Scan                   One flop more on ``core_clk`` chain 6 (469 flops). No scan port changes.
+=====================  =========================================================================
+
+The release 1.1 top must be taken again as layout, netlist and parasitics, and its timing models
+should be taken again too, since nine cells were added and 24 nets routed again inside the top.
+The abstract, the partition's views and the constraints of both modes are those of the kit
+update ECO. The release 1.1 hand-off views are not yet built by ``make handoff``, and the release
+has not yet had a whole sign-off run (record 118).

@@ -136,3 +136,22 @@ Notes on the rows:
   +5.4 ps (record 113). Its first whole sign-off run failed the levels check only, having
   started before the partition's run (record 115). Its whole run in the one ``make signoff``
   call of record 116 passed.
+
+
+3. Runs of release 1.1
+======================
+
+Each row is one run of the release 1.1 ECO stage on the top after the kit update ECO, in the
+units of the tables above, with sign-off's figures. Record 118 gives the run.
+
+===  =================================  ===============  ======  =======  ==============  ========  =====  ======
+Run  Change                             Stage reached    WNS     TNS      Hold WNS SS/FF  Overflow  DRC    Area
+===  =================================  ===============  ======  =======  ==============  ========  =====  ======
+f01  Repeat bit, nine cells             Final, sign-off  +16.0   0        +34.7/+7.0      ..        0      76.53%
+===  =================================  ===============  ======  =======  ==============  ========  =====  ======
+
+Notes on the rows:
+
+- f01 routed only the nets of its new cells, so global routing's overflow was not measured. Its
+  sign-off figures come from the checks of record 118, which were not a whole run.
+
