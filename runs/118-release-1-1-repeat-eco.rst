@@ -183,12 +183,18 @@ Setup slack at SS is +16.0 ps against +16.6 ps before the ECO, hold +7.0 ps at F
 34.4 ps and utilization 76.53%. power, ir and levels read the whole run of the partition after the kit update ECO,
 which the main checkout's build folder did not hold, so they stopped without a figure.
 
+Later, with the partition ECO's whole run of record 117 copied into the build folder (its DEF and
+GDS equal the main checkout's byte for byte), power, ir and levels passed (``--only
+power,ir,levels``), and flat timing passed in both modes: SS setup +16.4 ps, FF hold +5.3 ps,
+and in shift +2,468.1 ps and +5.3 ps. The targets check on that power run passed the SLVT shares
+and the IR split (2.70% VDD, 2.49% VSS) and failed the top's clock skew and insertion items,
+because that partial run's report holds no clock figures.
+
 7. Not run
 ==========
 
 Release 1.1 has had no whole sign-off run. gatesim, drc, lvs, antenna and record were not run,
-and power, ir and levels stopped as section 6 gives. Flat timing and the targets check (IR split,
-SLVT share, clocks), which read the whole runs' parasitics and reports, were not run. ``make
+and the targets check had no report with both clock and IR figures. ``make
 signoff`` does not build release 1.1, and ``make handoff`` writes no release 1.1 views. No drawn
 mutant of sign-off falls in the new logic, and the hand-made mutants of section 2 are not
 repeated by any check. The changed-instance script checks the first and last phase tables
