@@ -9,7 +9,8 @@ include tools/equiv.mk
 # low, so the scan flops are compared in functional mode.
 TOP_EQUIV_LIBS := $(call cell_libs,SS) $(TOP_MACRO_LIBS) $(MACRO_LIBS)
 
-top_equiv_netlist = python3 scripts/netlist_without_ports.py $(1) $(TOP) scan_out > $(2)
+# $(call equiv_netlist,NETLIST,LEVEL,OUT_FILE): a copy without the scan outputs
+equiv_netlist = python3 scripts/netlist_without_ports.py $(1) $(2) scan_out > $(3)
 
 # ---------------------------------------------------------------
 # Top after the kit update ECO
@@ -24,7 +25,7 @@ $(TOP_REFERENCE): $(call stamp,top_equiv_reference,$(TOP_RTL) $(wildcard rtl/*.v
 
 $(TOP_ECO_EQUIV_DIR)/final.v: $(TOP_ECO_DIR)/final.v $(call stamp,top_equiv_netlist,scripts/netlist_without_ports.py)
 	mkdir -p $(dir $@)
-	$(call top_equiv_netlist,$<,$@)
+	$(call equiv_netlist,$<,$(TOP),$@)
 
 .PHONY: top-equiv-kit-eco
 top-equiv-kit-eco: $(TOP_REFERENCE) $(TOP_ECO_EQUIV_DIR)/final.v tools/equiv/top.yaml
@@ -46,11 +47,11 @@ $(REPEAT_REFERENCE): $(RELEASE_1_1_COPY) $(call stamp,repeat_equiv_reference,des
 
 $(REPEAT_EQUIV_NETLIST)/synth.v: $(REPEAT_DIR)/synth/$(TOP).v $(call stamp,top_equiv_netlist,scripts/netlist_without_ports.py)
 	mkdir -p $(dir $@)
-	$(call top_equiv_netlist,$<,$@)
+	$(call equiv_netlist,$<,$(TOP),$@)
 
 $(REPEAT_EQUIV_NETLIST)/final.v: $(REPEAT_DIR)/final.v $(call stamp,top_equiv_netlist,scripts/netlist_without_ports.py)
 	mkdir -p $(dir $@)
-	$(call top_equiv_netlist,$<,$@)
+	$(call equiv_netlist,$<,$(TOP),$@)
 
 .PHONY: repeat-equiv-synth repeat-equiv
 repeat-equiv-synth: $(REPEAT_REFERENCE) $(REPEAT_EQUIV_NETLIST)/synth.v tools/equiv/top.yaml
@@ -84,7 +85,7 @@ $(PARTITION_ECO_REFERENCE): $(call stamp,partition_eco_equiv_reference,$(PARTITI
 $(PARTITION_ECO_EQUIV_DIR)/final.v: $(PARTITION_ECO_DIR)/final.v \
     $(call stamp,partition_equiv_netlist,scripts/netlist_without_ports.py)
 	mkdir -p $(dir $@)
-	python3 scripts/netlist_without_ports.py $< $(PARTITION) scan_out > $@
+	$(call equiv_netlist,$<,$(PARTITION),$@)
 
 .PHONY: partition-equiv-kit-eco
 partition-equiv-kit-eco: $(PARTITION_ECO_REFERENCE) $(PARTITION_ECO_EQUIV_DIR)/final.v tools/equiv/partition.yaml
