@@ -371,10 +371,11 @@ ci-function:
 # ---------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------
-# Both levels from the RTL to GDS, frozen and after the kit update ECO, the
-# whole sign-off run of each of the four databases, the project's own checks
-# of both states with their bad inputs, the ECO's changed-instance lists and
-# the hand-off views.
+# Both levels from the RTL to GDS, frozen and after the kit update ECO, and
+# the top of release 1.1 after them; the whole sign-off run of each of the
+# five databases, the project's own checks of the three states with their bad
+# inputs, the equivalence proofs of the ECO netlists, the ECOs'
+# changed-instance lists and the hand-off views.
 #
 # Each step is one make call of its own, serial inside (-j1), with its output
 # in build/signoff/steps/STEP.log. A step starts once the steps that it reads
@@ -387,8 +388,10 @@ ci-function:
 SIGNOFF_STEPS := partition signoff-partition top signoff-top checks checks-bad \
                  kit-update partition-kit-eco partition-kit-eco-views signoff-partition-eco \
                  top-kit-eco signoff-top-eco checks-eco check-banned-bad check-macros-frozen-bad \
-                 eco-lists handoff handoff-check-bad
-SIGNOFF_LOGS  := $(foreach config,$(PARTITION) $(TOP) $(PARTITION)_eco $(TOP)_eco,$(BUILD)/signoff/$(config).log)
+                 eco-lists repeat-synth repeat-eco signoff-top-repeat checks-repeat repeat-eco-list equiv-eco \
+                 handoff handoff-check-bad
+SIGNOFF_LOGS  := $(foreach config,$(PARTITION) $(TOP) $(PARTITION)_eco $(TOP)_eco $(TOP)_repeat,\
+                   $(BUILD)/signoff/$(config).log)
 SIGNOFF_JOBS  ?= 3
 STEP_DIR      := $(BUILD)/signoff/steps
 
@@ -409,13 +412,19 @@ step_after_checks-eco              := signoff-top-eco
 step_after_check-banned-bad        := kit-update
 step_after_check-macros-frozen-bad := partition
 step_after_eco-lists               := partition-kit-eco top-kit-eco
-step_after_handoff                 := partition-kit-eco-views top-kit-eco
+step_after_repeat-synth            := partition-kit-eco-views
+step_after_repeat-eco              := top-kit-eco partition-kit-eco-views
+step_after_signoff-top-repeat      := repeat-eco repeat-synth signoff-partition-eco
+step_after_checks-repeat           := signoff-top-repeat
+step_after_repeat-eco-list         := repeat-eco
+step_after_equiv-eco               := partition-kit-eco top-kit-eco repeat-eco repeat-synth
+step_after_handoff                 := partition-kit-eco-views top-kit-eco repeat-eco
 step_after_handoff-check-bad       := handoff
 
 step_pass = $(addprefix $(STEP_DIR)/,$(addsuffix .pass,$(1)))
 
 # Steps that build layout stages, and every step that a step follows
-BUILD_STEPS  := partition top kit-update partition-kit-eco partition-kit-eco-views top-kit-eco
+BUILD_STEPS  := partition top kit-update partition-kit-eco partition-kit-eco-views top-kit-eco repeat-synth repeat-eco
 steps_before  = $(sort $(foreach step,$(step_after_$(1)),$(step) $(call steps_before,$(step))))
 
 # A stage is built by its own step alone. A step first asks make whether the

@@ -45,6 +45,17 @@ $(REPEAT_DIR)/synth/$(TOP).v: $(RELEASE_1_1_COPY) \
 repeat-synth: $(REPEAT_DIR)/synth/$(TOP).v
 
 # ---------------------------------------------------------------
+# Sign-off of release 1.1
+# ---------------------------------------------------------------
+# The whole run of the top after the functional ECO, whose levels check reads
+# the partition's ECO run from the command's own folder.
+.PHONY: signoff-top-repeat
+signoff-top-repeat: repeat-eco repeat-synth
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(TOP)_repeat.toml -D kit_update=$(KIT_UPDATE_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(BUILD)/signoff/$(TOP)_repeat | tee $(BUILD)/signoff/$(TOP)_repeat.log
+
+# ---------------------------------------------------------------
 # Project checks of release 1.1
 # ---------------------------------------------------------------
 # The checks of the kit update ECO, on the top after the functional ECO with

@@ -91,3 +91,13 @@ $(PARTITION_ECO_EQUIV_DIR)/final.v: $(PARTITION_ECO_DIR)/final.v \
 partition-equiv-kit-eco: $(PARTITION_ECO_REFERENCE) $(PARTITION_ECO_EQUIV_DIR)/final.v tools/equiv/partition.yaml
 	$(call equiv_job,$(PARTITION_ECO_EQUIV_DIR)/equiv,$(PARTITION_ECO_REFERENCE),$(PARTITION_DIR)/synth/stages,\
 	  $(PARTITION_ECO_EQUIV_DIR)/final.v,tools/equiv/partition.yaml,$(SYNTH_LIBS))
+
+# ---------------------------------------------------------------
+# Every proof of the ECO netlists, one after the other
+# ---------------------------------------------------------------
+.PHONY: equiv-eco
+equiv-eco:
+	$(MAKE) --no-print-directory partition-equiv-kit-eco
+	$(MAKE) --no-print-directory top-equiv-kit-eco
+	$(MAKE) --no-print-directory repeat-equiv-synth
+	$(MAKE) --no-print-directory repeat-equiv

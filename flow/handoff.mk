@@ -1,11 +1,15 @@
 # ---------------------------------------------------------------
-# handoff.mk  Hand-off views of both levels, frozen and ECO
+# handoff.mk  Hand-off views of both levels, frozen and ECO, and of the
+#             top of release 1.1
 # ---------------------------------------------------------------
 
 HANDOFF_DIR    := $(BUILD)/handoff
 HANDOFF_LOGS   := $(HANDOFF_DIR)/logs
 HANDOFF_LEVELS := $(PARTITION) $(TOP)
 HANDOFF_STATES := frozen eco
+# Release 1.1 changes the top alone: its partition views are those of the
+# kit update ECO.
+HANDOFF_TOP_STATES := $(HANDOFF_STATES) release_1_1
 HANDOFF_MODES  := func shift
 
 # Corners of the views and parasitics, with the kit's name for each
@@ -14,17 +18,23 @@ HANDOFF_KIT_CORNER_slow    := SS
 HANDOFF_KIT_CORNER_typical := TT
 HANDOFF_KIT_CORNER_fast    := FF
 
-# Layouts are taken as they stand, from the level flows (frozen) and the kit
-# update ECO (eco). They are named by their full paths, which match none of
-# the flows' rules, so nothing is rebuilt from here and a missing one stops
-# make.
-handoff_source = $(abspath $(BUILD)/$(1)$(if $(filter eco,$(2)),_eco))
+# Layouts are taken as they stand, from the level flows (frozen), the kit
+# update ECO (eco) and the functional ECO of release 1.1 (release_1_1). They
+# are named by their full paths, which match none of the flows' rules, so
+# nothing is rebuilt from here and a missing one stops make.
+HANDOFF_SUFFIX_frozen      :=
+HANDOFF_SUFFIX_eco         := _eco
+HANDOFF_SUFFIX_release_1_1 := _repeat
+handoff_source = $(abspath $(BUILD)/$(1)$(HANDOFF_SUFFIX_$(2)))
 handoff_folder = $(HANDOFF_DIR)/$(1)/$(2)
+# The partition's state under a top state
+handoff_partition_state = $(if $(filter release_1_1,$(1)),eco,$(1))
 
 # Extraction rules of each state. ASAP7 has one rule set, so the three
 # corners share one extraction, which the level's final stage writes.
 HANDOFF_RULES_frozen := $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_RULES_eco    := $(abspath $(BUILD)/kit_update/rcx_scaled.rules)
+HANDOFF_RULES_release_1_1 := $(HANDOFF_RULES_eco)
 
 handoff_files = $(addprefix $(call handoff_folder,$(1),$(2))/,$(1).gds $(1).lef $(1).v \
                   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
@@ -58,7 +68,7 @@ $(call handoff_folder,$(1),$(2))/README: $(filter-out %/README,$(call handoff_fi
 	$$(call handoff_readme,$(1),$(2))
 
 handoff-check-$(1)-$(2): $(call handoff_files,$(1),$(2)) \
-    $(if $(filter $(TOP),$(1)),$(call handoff_files,$(PARTITION),$(2)))
+    $(if $(filter $(TOP),$(1)),$(call handoff_files,$(PARTITION),$(call handoff_partition_state,$(2))))
 	$$(call handoff_check,$(1),$(call handoff_folder,$(1),$(2)),$(2),$(HANDOFF_LOGS)/$(1)_$(2)_check.log)
 endef
 
@@ -89,7 +99,7 @@ $(HANDOFF_TOP_SDC): $(call stamp,handoff_top_sdc,$(TOP_SDC))
 	mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $(TOP_SDC) > $@
 
-handoff_partition_view_dir = $(call handoff_source,$(PARTITION),$(1))/views
+handoff_partition_view_dir = $(call handoff_source,$(PARTITION),$(call handoff_partition_state,$(1)))/views
 handoff_top_env = LEVEL=$(TOP) LEVEL_DIR=$(call handoff_source,$(TOP),$(1)) FLOW_SCAN_FREE=1 \
   VIEW_DIR=$(call handoff_folder,$(TOP),$(1)) \
   LEF_FILES="$(CELL_LEFS) $(TOP_MACRO_LEFS) $(call handoff_partition_view_dir,$(1))/$(PARTITION).lef"
@@ -122,9 +132,11 @@ endef
 # against the abstract. The top is read with the partition's hand-off
 # views of the same state.
 handoff_check_lefs = $(CELL_LEFS) $(if $(filter $(TOP),$(1)),\
-  $(TOP_MACRO_LEFS) $(call handoff_folder,$(PARTITION),$(2))/$(PARTITION).lef,$(MACRO_LEFS))
+  $(TOP_MACRO_LEFS) $(call handoff_folder,$(PARTITION),$(call handoff_partition_state,$(2)))/$(PARTITION).lef,\
+  $(MACRO_LEFS))
 handoff_check_libs = $(call cell_libs,$(HANDOFF_KIT_CORNER_$(3))) $(if $(filter $(TOP),$(1)),\
-  $(TOP_MACRO_LIBS) $(call handoff_folder,$(PARTITION),$(2))/$(PARTITION)_$(3).lib,$(MACRO_LIBS))
+  $(TOP_MACRO_LIBS) \
+  $(call handoff_folder,$(PARTITION),$(call handoff_partition_state,$(2)))/$(PARTITION)_$(3).lib,$(MACRO_LIBS))
 
 # $(call handoff_check,LEVEL,FOLDER,STATE,LOG), one shell command
 handoff_check_env = LEVEL=$(1) HANDOFF_FOLDER=$(2) LEF_FILES="$(call handoff_check_lefs,$(1),$(3))" \
@@ -139,21 +151,26 @@ handoff_check = mkdir -p $(dir $(4)) && \
 # Notes of each folder
 # ---------------------------------------------------------------
 # $(call handoff_readme,LEVEL,STATE)
-handoff_readme_title = $(1), $(if $(filter eco,$(2)),after the kit update ECO,frozen design)
-handoff_rules_text = $(if $(filter eco,$(2)),the kit update's rules with M2 to M5 capacitance x1.12,\
-  the kit's extraction rules as installed)
+HANDOFF_TITLE_frozen      := frozen design
+HANDOFF_TITLE_eco         := after the kit update ECO
+HANDOFF_TITLE_release_1_1 := release 1.1, the repeat bit's functional ECO after the kit update ECO
+handoff_readme_title = $(1), $(HANDOFF_TITLE_$(2))
+handoff_rules_text = $(if $(filter frozen,$(2)),the kit's extraction rules as installed,\
+  the kit update's rules with M2 to M5 capacitance x1.12)
 handoff_models_text = $(if $(filter $(PARTITION),$(1)),The partition flow writes the timing models,\
   The timing models are written)
 
 handoff_top_notes = \
-  echo "The top's models are written over the partition's models of the same state."; \
+  echo "The top's models are written over the partition's models of the same state"; \
+  echo "(at release 1.1, those of the kit update ECO, which the release leaves as"; \
+  echo "they are)."; \
   echo "The model writer leaves out the exceptions with -to or -through points (the"; \
   echo "setup cut to scan_out, the reset maximum delays and the scan enable's"; \
   echo "multicycle paths), so the models can be tighter than the constraints there.";
 
 define handoff_readme
 	{ echo "$(call handoff_readme_title,$(1),$(2))"; echo; \
-	  echo "Hand-off views of $(1), written by make handoff-$(2) from the routed database"; \
+	  echo "Hand-off views of $(1), written by make handoff-$(subst _,-,$(subst 1_1,1.1,$(2))) from the routed database"; \
 	  echo "in $(patsubst $(CURDIR)/%,%,$(call handoff_source,$(1),$(2))) at commit $$(git describe --always --dirty)."; \
 	  echo; \
 	  printf '%-28s %s\n' File Content \
@@ -195,16 +212,20 @@ endef
 # Rules of each level and state
 # ---------------------------------------------------------------
 $(foreach state,$(HANDOFF_STATES),\
-  $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level),$(state))))\
-  $(eval $(call handoff_partition_views,$(state)))\
+  $(eval $(call handoff_level,$(PARTITION),$(state)))\
+  $(eval $(call handoff_partition_views,$(state))))
+$(foreach state,$(HANDOFF_TOP_STATES),\
+  $(eval $(call handoff_level,$(TOP),$(state)))\
   $(eval $(call handoff_top_views,$(state))))
 
 # The partition goes first, since the top's read-back takes its views.
-.PHONY: handoff handoff-frozen handoff-eco handoff-check-bad \
-        $(foreach state,$(HANDOFF_STATES),$(foreach level,$(HANDOFF_LEVELS),handoff-check-$(level)-$(state)))
+.PHONY: handoff handoff-frozen handoff-eco handoff-release-1.1 handoff-check-bad \
+        $(foreach state,$(HANDOFF_STATES),handoff-check-$(PARTITION)-$(state)) \
+        $(foreach state,$(HANDOFF_TOP_STATES),handoff-check-$(TOP)-$(state))
 handoff-frozen: handoff-check-$(PARTITION)-frozen handoff-check-$(TOP)-frozen
 handoff-eco: handoff-check-$(PARTITION)-eco handoff-check-$(TOP)-eco
-handoff: handoff-frozen handoff-eco
+handoff-release-1.1: handoff-check-$(PARTITION)-eco handoff-check-$(TOP)-release_1_1
+handoff: handoff-frozen handoff-eco handoff-release-1.1
 
 # A frozen partition folder whose abstract has lost one pin must fail.
 HANDOFF_BAD := $(HANDOFF_DIR)/bad/$(PARTITION)
