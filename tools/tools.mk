@@ -72,6 +72,13 @@ define layout_picture
 	  || { tail -20 $(2); exit 1; }
 endef
 
+# The same with the selected instances drawn, which takes the tool's window
+# code (run off-screen); without it, the selection command is refused.
+define layout_picture_selected
+	QT_QPA_PLATFORM=offscreen $(3) $(PICTURE_TOOL) -gui -no_init -no_splash -exit $(1) > $(2) 2>&1 \
+	  || { tail -20 $(2); exit 1; }
+endef
+
 # One run of the bench in four states: $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG)
 # It passes on a last line of BENCH PASS, since the simulator exits 0 after
 # a failure that the bench only prints. The mask macros start from random
