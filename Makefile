@@ -330,7 +330,11 @@ include flow/equiv.mk
 # Pictures for the documents
 # ---------------------------------------------------------------
 # Coarser copies of the routed layouts as they stand in build/, committed
-# under doc/images
+# under doc/images; the release 1.1 top at the flow's own resolution, as the
+# committed top picture of the flow's final stage, and the cells that release
+# 1.1 added, selected in a crop of the top around them. The release 1.1 top
+# reads the partition's ECO abstract.
+repeat_picture_env = LEVEL=$(TOP) LEF_FILES="$(CELL_LEFS) $(TOP_MACRO_LEFS) $(abspath $(PARTITION_ECO_LEF))"
 .PHONY: doc-images
 doc-images:
 	mkdir -p doc/images
@@ -340,6 +344,11 @@ doc-images:
 	$(call layout_picture,flow/lib/picture.tcl,$(BUILD)/doc_image_top.log,\
 	  $(top_env) DEF_FILE=$(TOP_DIR)/final.def PICTURE=doc/images/rce_top_final.png \
 	  PICTURE_RESOLUTION=0.5)
+	$(call layout_picture,flow/lib/picture.tcl,$(BUILD)/doc_image_top_repeat.log,\
+	  $(repeat_picture_env) DEF_FILE=$(REPEAT_DIR)/final.def PICTURE=doc/images/rce_top_repeat_final.png)
+	$(call layout_picture_selected,flow/lib/picture_eco.tcl,$(BUILD)/doc_image_top_repeat_cells.log,\
+	  $(repeat_picture_env) DEF_FILE=$(REPEAT_DIR)/final.def PICTURE=doc/images/rce_top_repeat_cells.png \
+	  PICTURE_CHANGED_LIST=$(ECO_LIST_DIR)/$(TOP)_repeat_changed.csv PICTURE_RESOLUTION=0.05 PICTURE_MARGIN=6)
 
 # ---------------------------------------------------------------
 # CI
