@@ -354,7 +354,7 @@ doc-images:
 # CI
 # ---------------------------------------------------------------
 # Each step runs even after a failed one, and the last line counts them.
-CI_STEPS := check-tools bench ci-function ci-partition ci-equiv ci-early ci-early-top
+CI_STEPS := check-tools bench ci-function ci-repeat ci-partition ci-equiv ci-early ci-early-top
 
 .PHONY: ci
 ci:
@@ -376,6 +376,12 @@ ci-function:
 	  --out $(BUILD)/ci/function_top
 	signoff run signoff/$(PARTITION).toml --only coverage -j $(SIGNOFF_THREADS) \
 	  --out $(BUILD)/ci/coverage_partition
+
+# Release 1.1's hand-built mutants of the repeat logic, with their bad input
+.PHONY: ci-repeat
+ci-repeat:
+	$(MAKE) --no-print-directory repeat-mutants
+	$(MAKE) --no-print-directory repeat-mutants-bad
 
 # ---------------------------------------------------------------
 # Whole sign-off

@@ -87,3 +87,48 @@ repeat-eco-list:
 	  --start-def $(BUILD)/$(TOP)_eco/final.def --eco-dir $(REPEAT_DIR) \
 	  --phases $(REPEAT_PHASES) --reasons $(REPEAT_REASONS) \
 	  --dont-use $(KIT_UPDATE_DIR)/dont_use.txt --out $(ECO_LIST_DIR)/$(TOP)_repeat_changed.csv
+
+# ---------------------------------------------------------------
+# Hand-built mutants of the repeat logic
+# ---------------------------------------------------------------
+# Sign-off draws its mutants from the whole design, and none of its draw
+# falls in the repeat logic. Each mutant of the list changes one line of the
+# patched encoder; the bench's +test=repeat must end in its own failure
+# verdict on every one of them (a mutant that does not build or run counts
+# as not caught), and pass on the unchanged copy. The bad list holds a change that leaves the
+# logic as it is, on which the check must fail.
+REPEAT_MUTANTS     := eco/release_1_1/repeat_mutants.txt
+REPEAT_MUTANTS_BAD := eco/release_1_1/repeat_mutants_bad.txt
+
+# $(call repeat_mutants_run,LIST,FOLDER), one shell command
+define repeat_mutants_run
+rm -rf $(2) && mkdir -p $(2) || exit 1; \
+python3 -B scripts/repeat_mutants.py --design $(RELEASE_1_1_DESIGN) --rtl $(RELEASE_1_1_DIR)/rtl \
+  --file rce_encoder.v --mutants $(1) --out $(2) > $(2)/mutants.list || exit 1; \
+printf '%-22s ' unchanged; \
+if $(call simulate,$(2)/files.f,rce_tb,+test=repeat,$(2)/unchanged.log); then :; \
+else echo "repeat-mutants: the unchanged copy fails +test=repeat"; exit 1; fi; \
+caught=0; total=0; \
+while read -r name list; do \
+  total=$$((total + 1)); printf '%-22s ' $$name; \
+  if $(call simulate,$$list,rce_tb,+test=repeat,$(2)/$$name.log); then echo "repeat-mutants: $$name survived"; \
+  elif test "$$(tail -1 $(2)/$$name.log)" = "BENCH FAIL"; then caught=$$((caught + 1)); \
+  else echo "repeat-mutants: $$name did not run to the bench's verdict"; fi; \
+done < $(2)/mutants.list; \
+echo "repeat-mutants: $$caught of $$total caught"; \
+test $$total -gt 0 && test $$caught -eq $$total
+endef
+
+.PHONY: repeat-mutants repeat-mutants-bad
+repeat-mutants: $(RELEASE_1_1_COPY)
+	$(call repeat_mutants_run,$(REPEAT_MUTANTS),$(RELEASE_1_1_DIR)/mutants)
+
+repeat-mutants-bad: $(RELEASE_1_1_COPY)
+	if ( $(call repeat_mutants_run,$(REPEAT_MUTANTS_BAD),$(RELEASE_1_1_DIR)/mutants_bad) ) \
+	     > $(RELEASE_1_1_DIR)/mutants_bad.log 2>&1; then \
+	  cat $(RELEASE_1_1_DIR)/mutants_bad.log; echo "repeat-mutants-bad: the unchanged mutant was counted as caught"; \
+	  exit 1; \
+	elif cat $(RELEASE_1_1_DIR)/mutants_bad.log && \
+	     grep -q "repeat_unchanged survived" $(RELEASE_1_1_DIR)/mutants_bad.log; then \
+	  echo "repeat-mutants-bad: failure detected"; \
+	else echo "repeat-mutants-bad: the check failed, but not on the unchanged mutant"; exit 1; fi
