@@ -438,6 +438,12 @@ step_after_handoff-check-bad       := handoff
 
 step_pass = $(addprefix $(STEP_DIR)/,$(addsuffix .pass,$(1)))
 
+# A whole sign-off run of the top holds up to 14 GB. Three of them side by
+# side outgrew the machine's 47 GB, and one was killed for memory, so the
+# release 1.1 run also waits for the frozen top's run: at most two run at a
+# time. This order is for memory alone, and the step reads nothing of it.
+step_waits_signoff-top-repeat      := signoff-top
+
 # Steps that build layout stages, and every step that a step follows
 BUILD_STEPS  := partition top kit-update partition-kit-eco partition-kit-eco-views top-kit-eco repeat-synth repeat-eco
 steps_before  = $(sort $(foreach step,$(step_after_$(1)),$(step) $(call steps_before,$(step))))
@@ -457,7 +463,7 @@ done
 endef
 
 define signoff_step
-$(call step_pass,$(1)): $(call step_pass,$(step_after_$(1)))
+$(call step_pass,$(1)): $(call step_pass,$(step_after_$(1)) $(step_waits_$(1)))
 	@mkdir -p $(STEP_DIR)
 	@echo "=== $(1): started $$$$(date +%H:%M:%S)"
 	@if ( $(call step_stages_current,$(1)) ) > $(STEP_DIR)/$(1).log 2>&1 && \
