@@ -432,8 +432,22 @@ INFO                   Unchanged, so software cannot read the release from it.
 Scan                   One flop more on ``core_clk`` chain 6 (469 flops). No scan port changes.
 =====================  =========================================================================
 
-The release 1.1 top must be taken again as layout, netlist and parasitics, and its timing models
-should be taken again too, since nine cells were added and 24 nets routed again inside the top.
-The abstract, the partition's views and the constraints of both modes are those of the kit
-update ECO. The release 1.1 hand-off views are not yet built by ``make handoff``, and the release
-has not yet had a whole sign-off run (record 118).
+``make handoff`` (or ``make handoff-release-1.1``) writes the release 1.1 views of the top in
+``build/handoff/rce_top/release_1_1``, beside the released ``frozen`` and ``eco`` folders, and
+reads them back as it reads the others. The partition's views of release 1.1 are those of the
+kit update ECO, in ``build/handoff/rce_partition/eco``.
+
+==================  ==============================================================================
+View of the top     Release 1.1 against the kit update ECO
+==================  ==============================================================================
+GDS                 Take again: nine cells added, 24 nets routed again
+Netlist             Take again: nine cells added
+SPEF, each corner   Take again: the nets of the new cells and those routed again
+Liberty, SS/TT/FF   Take again: arcs moved by up to 6.6 ps at SS, 4.0 ps at TT and 2.8 ps at FF,
+                    from the new cells and the nets routed again
+LEF abstract        Unchanged, byte for byte
+SDC, both modes     Unchanged
+==================  ==============================================================================
+
+The differences were read from the views that the ``make signoff`` call of record 119 built and
+read back from a clean clone; a build in another checkout gave the same views byte for byte.

@@ -153,5 +153,7 @@ f01  Repeat bit, nine cells             Final, sign-off  +16.0   0        +34.7/
 Notes on the rows:
 
 - f01 routed only the nets of its new cells, so global routing's overflow was not measured. Its
-  sign-off figures come from the checks of record 118, which were not a whole run.
+  sign-off figures come from the checks of record 118, which were not a whole run; the whole run
+  of the ``make signoff`` call of record 119, on the same database, gave the same slack (+16.0 ps
+  at SS, +34.7 and +7.0 ps of hold at SS and FF) and area.
 
