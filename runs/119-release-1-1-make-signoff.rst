@@ -161,9 +161,17 @@ failed as it must (``repeat-mutants: repeat_unchanged survived``).
 ====================
 
 Run E repeats the step that memory stopped, and the project's checks of the kit update ECO
-behind it, on the same clone and databases. Run R writes release 1.1's row to the table of
-sign-off runs. Both were running when this record was written; section 6 is completed from
-their logs.
+behind it, on the same clone and databases. Run R, a whole run of the release 1.1 configuration
+with ``--record`` beside run E, took 137 minutes and wrote release 1.1's 21 figures to the table
+of sign-off runs (``runs/signoff.csv``), which is committed with this record:
+
+.. code-block:: text
+
+   SIGNOFF PASS rce_top_repeat: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+A run with ``--record`` writes the figures rather than compares them, so its record check stands
+aside. Its figures equal those of call M's run (setup +16.0 ps, hold +7.0 ps, 249.155 mW,
+4,872.96 um2, 370,941 um).
 
 6. Open
 =======

@@ -75,3 +75,24 @@ rce_top_eco,setup_slack_ns,0.016564
 rce_top_eco,synth_cells,23531
 rce_top_eco,timed_endpoints,30142
 rce_top_eco,wire_length_um,370511
+rce_top_repeat,batch_step_cycles,64
+rce_top_repeat,bench_batch_contexts,6
+rce_top_repeat,bench_batch_interval_cycles,70
+rce_top_repeat,bench_cycles,175680
+rce_top_repeat,bench_first_alert_latency_cycles,79
+rce_top_repeat,bench_partition_event_rate_pct,100
+rce_top_repeat,bench_random_event_rate_pct,84.74
+rce_top_repeat,bench_reuse_event_rate_pct,5.94
+rce_top_repeat,cell_area_um2,4872.96
+rce_top_repeat,core_area_um2,129041
+rce_top_repeat,die_area_um2,129911
+rce_top_repeat,excepted_endpoints,136
+rce_top_repeat,exceptions,12
+rce_top_repeat,hold_slack_ns,0.006984
+rce_top_repeat,max_delays_ns,2.727
+rce_top_repeat,period_ns,0.909
+rce_top_repeat,power_mw,249.155
+rce_top_repeat,setup_slack_ns,0.016014
+rce_top_repeat,synth_cells,23512
+rce_top_repeat,timed_endpoints,30146
+rce_top_repeat,wire_length_um,370941
