@@ -42,7 +42,7 @@ R0        ``rce_top_repeat``, whole, ``--record``     main          12:16, 13:11
 M         ``make signoff``, defaults, empty HOME      clean clone   12:20, 15:17      20 of 24
                                                       of 227742b
 C         ``make checks-repeat``                      same clone    15:28, 15:30      PASS
-E         ``make signoff-top-eco``, ``checks-eco``    same clone    15:34, running
+E         ``make signoff-top-eco``, ``checks-eco``    same clone    15:30, 17:40      PASS
 R         ``rce_top_repeat``, whole, ``--record``     same clone    14:44, running
 REL       ``rce_top_repeat``, ``--release``                         not made
 CI        ``.ci/run``, empty HOME                     clean clone   12:30, 12:46      8 of 8
@@ -170,12 +170,22 @@ of sign-off runs (``runs/signoff.csv``), which is committed with this record:
    SIGNOFF PASS rce_top_repeat: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 A run with ``--record`` writes the figures rather than compares them, so its record check stands
-aside. Its figures equal those of call M's run (setup +16.0 ps, hold +7.0 ps, 249.155 mW,
+aside. Run E passed in 131 minutes, with the kit update top's record check within its bars, and
+the project's checks of the kit update ECO behind it passed (flat timing SS +16.3 / FF hold +5.3
+ps, in scan shift +2,462.1 / +5.3 ps, banned cells 0, macros frozen):
+
+.. code-block:: text
+
+   SIGNOFF PASS rce_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+So every one of the five databases that call M built has a SIGNOFF PASS from this clone, but
+two of them from runs after the call, not from the call itself. Its figures equal those of call M's run (setup +16.0 ps, hold +7.0 ps, 249.155 mW,
 4,872.96 um2, 370,941 um).
 
 6. Open
 =======
 
 - No call of ``make signoff`` has passed all 24 steps. The next call runs with commit 6c41389's
-  order, which none has tried, and needs release 1.1's row in the table.
+  order, which none has tried, and with release 1.1's row now in the table.
+- The stage of release 1.1 repeats procedures of the kit update stage (README, section 2).
 - The run of the release 1.1 configuration with ``--release`` has not been made.
