@@ -43,7 +43,7 @@ M         ``make signoff``, defaults, empty HOME      clean clone   12:20, 15:17
                                                       of 227742b
 C         ``make checks-repeat``                      same clone    15:28, 15:30      PASS
 E         ``make signoff-top-eco``, ``checks-eco``    same clone    15:30, 17:40      PASS
-R         ``rce_top_repeat``, whole, ``--record``     same clone    14:44, running
+R         ``rce_top_repeat``, whole, ``--record``     same clone    14:44, 17:01      PASS
 REL       ``rce_top_repeat``, ``--release``                         not made
 CI        ``.ci/run``, empty HOME                     clean clone   12:30, 12:46      8 of 8
                                                       of 4ff08d7
