@@ -104,7 +104,9 @@ started on the same clone at 14:44, writes that row.
 (``rce_partition`` 0a9f6ff3, ``rce_top`` 2e012e91, ``rce_partition_eco`` 32e252c0,
 ``rce_top_eco`` 598cc0a5, ``rce_top_repeat`` e1655e52, the first digits of their MD5 sums), and
 so do the release 1.1 GDS and netlist. The first four are those of records 116 and 117, and the
-fifth that of record 118: release 1.0.1 is rebuilt unchanged by the same call.
+fifth that of record 118: release 1.0.1 is rebuilt unchanged by the same call. After the clone was
+brought to commit 7546036, ``make -q`` found all eight build steps up to date, so the later
+commits change no input of a stage and these databases stand for them.
 
 **Changed-instance lists.** The three lists that the call wrote equal the committed ones
 (``doc/eco``): the release 1.1 list counts 9 cells added, all for function, and no other change.
