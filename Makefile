@@ -441,7 +441,8 @@ step_pass = $(addprefix $(STEP_DIR)/,$(addsuffix .pass,$(1)))
 # A whole sign-off run of the top holds up to 14 GB. Three of them side by
 # side outgrew the machine's 47 GB, and one was killed for memory, so the
 # release 1.1 run also waits for the frozen top's run: at most two run at a
-# time. This order is for memory alone, and the step reads nothing of it.
+# time. This order is for memory alone, and the step reads nothing of it;
+# a failed frozen top run still leaves the release 1.1 run unrun.
 step_waits_signoff-top-repeat      := signoff-top
 
 # Steps that build layout stages, and every step that a step follows
