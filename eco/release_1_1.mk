@@ -95,7 +95,8 @@ repeat-eco-list:
 # falls in the repeat logic. Each mutant of the list changes one line of the
 # patched encoder; the bench's +test=repeat must end in its own failure
 # verdict on every one of them (a mutant that does not build or run counts
-# as not caught), and pass on the unchanged copy. The bad list holds a change that leaves the
+# as not caught, and every listed mutant must have run), and pass on the
+# unchanged copy. The bad list holds a change that leaves the
 # logic as it is, on which the check must fail.
 REPEAT_MUTANTS     := eco/release_1_1/repeat_mutants.txt
 REPEAT_MUTANTS_BAD := eco/release_1_1/repeat_mutants_bad.txt
@@ -109,13 +110,15 @@ printf '%-22s ' unchanged; \
 if $(call simulate,$(2)/files.f,rce_tb,+test=repeat,$(2)/unchanged.log); then :; \
 else echo "repeat-mutants: the unchanged copy fails +test=repeat"; exit 1; fi; \
 caught=0; total=0; \
-while read -r name list; do \
+while read -r -u 3 name list; do \
   total=$$((total + 1)); printf '%-22s ' $$name; \
   if $(call simulate,$$list,rce_tb,+test=repeat,$(2)/$$name.log); then echo "repeat-mutants: $$name survived"; \
   elif test "$$(tail -1 $(2)/$$name.log)" = "BENCH FAIL"; then caught=$$((caught + 1)); \
   else echo "repeat-mutants: $$name did not run to the bench's verdict"; fi; \
-done < $(2)/mutants.list; \
+done 3< $(2)/mutants.list; \
 echo "repeat-mutants: $$caught of $$total caught"; \
+if test $$total -ne $$(wc -l < $(2)/mutants.list); then \
+  echo "repeat-mutants: $$total of $$(wc -l < $(2)/mutants.list) listed mutants were run"; exit 1; fi; \
 test $$total -gt 0 && test $$caught -eq $$total
 endef
 

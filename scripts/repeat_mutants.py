@@ -5,7 +5,8 @@ Reads a mutant list (a name, the line as patched, the line as mutated), writes f
 mutant a copy of the RTL folder with the one line replaced, and a simulator
 file list that names the copy in place of the patched RTL. A line that is not
 found exactly once in the file stops the script, so that no mutant is left
-unapplied. Prints one line a mutant: NAME FILE_LIST.
+unapplied, and so does a name that is given twice. Prints one line a mutant:
+NAME FILE_LIST.
 """
 import argparse
 import json
@@ -29,6 +30,10 @@ def read_mutants(path):
                 name = line[len("mutant "):].strip()
                 if not name.isidentifier():
                     sys.exit(f"{path}:{number}: bad mutant name {name!r}")
+                # A second block of one name would overwrite the first one's copy,
+                # and the control run's log is named 'unchanged'
+                if name == "unchanged" or name in (m[0] for m in mutants):
+                    sys.exit(f"{path}:{number}: mutant name {name!r} is taken")
                 current = [name]
             elif line.startswith("- ") and current is not None and len(current) == 1:
                 current.append(line[2:])
