@@ -30,10 +30,13 @@ handoff_folder = $(HANDOFF_DIR)/$(1)/$(2)
 # The partition's state under a top state
 handoff_partition_state = $(if $(filter release_1_1,$(1)),eco,$(1))
 
-# Extraction rules of each state. ASAP7 has one rule set, so the three
-# corners share one extraction, which the level's final stage writes.
+# Extraction rules of each state, as the README of the views names them;
+# the stages choose their rules themselves, and these select nothing. ASAP7
+# has one rule set, so the three corners share one extraction, which the
+# level's last stage writes: the flow's final stage in the frozen state, the
+# ECO stage in the others.
 HANDOFF_RULES_frozen := $(PLATFORM_DIR)/rcx_patterns.rules
-HANDOFF_RULES_eco    := $(abspath $(BUILD)/kit_update/rcx_scaled.rules)
+HANDOFF_RULES_eco    := $(abspath $(KIT_UPDATE_DIR)/rcx_scaled.rules)
 HANDOFF_RULES_release_1_1 := $(HANDOFF_RULES_eco)
 
 handoff_files = $(addprefix $(call handoff_folder,$(1),$(2))/,$(1).gds $(1).lef $(1).v \
