@@ -11,10 +11,12 @@ PICTURE_TOOL    := openroad
 EXTRACTION_TOOL := openroad
 STREAM_TOOL     := klayout
 
-# Synthesis: $(call synthesize,TOP,OUT_DIR,FILE_LIST,SDC)
+# Synthesis: $(call synthesize,TOP,OUT_DIR,FILE_LIST,SDC), with the headers
+# from SYNTH_INCLUDE
+SYNTH_INCLUDE ?= rtl
 define synthesize
 	mkdir -p $(2)
-	LIB_FILES="$(SYNTH_LIBS)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS) RTL_INCLUDE=rtl \
+	LIB_FILES="$(SYNTH_LIBS)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS) RTL_INCLUDE=$(SYNTH_INCLUDE) \
 	  $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
 	  || { tail -40 $(2)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]" $(2)/synth.log || true
