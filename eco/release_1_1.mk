@@ -34,8 +34,9 @@ REPEAT_RTL  = $(patsubst rtl/%,$(RELEASE_1_1_DIR)/rtl/%,$(TOP_RTL))
 $(REPEAT_DIR)/synth/$(TOP).v: SYNTH_LIBS := $(call cell_libs,SS) $(TOP_MACRO_LIBS) $(MACRO_LIBS) \
                                             $(PARTITION_ECO_VIEW_DIR)/$(PARTITION)_slow.lib
 $(REPEAT_DIR)/synth/$(TOP).v: export SYNTH_BLACKBOXES := $(PARTITION)
-$(REPEAT_DIR)/synth/$(TOP).v: $(RELEASE_1_1_COPY) \
-    $(call stamp,repeat_synth,$(TOP_SDC) tools/synth.tcl $(PARTITION_ECO_VIEW_DIR)/$(PARTITION)_slow.lib)
+$(REPEAT_DIR)/synth/$(TOP).v: SYNTH_INCLUDE := $(RELEASE_1_1_DIR)/rtl
+$(REPEAT_DIR)/synth/$(TOP).v: $(RELEASE_1_1_COPY) $(PARTITION_ECO_VIEW_DIR)/$(PARTITION)_slow.lib \
+    $(call stamp,repeat_synth,$(TOP_SDC) tools/synth.tcl designs/$(TOP).json $(PARTITION_ECO_VIEW_DIR)/$(PARTITION)_slow.lib)
 	rm -rf $(REPEAT_DIR)/synth
 	mkdir -p $(REPEAT_DIR)/synth
 	printf '%s\n' $(REPEAT_RTL) > $(REPEAT_DIR)/synth/rtl.list
@@ -60,7 +61,7 @@ signoff-top-repeat: repeat-eco repeat-synth
 # ---------------------------------------------------------------
 # The checks of the kit update ECO, on the top after the functional ECO with
 # the partition after the kit update ECO, with the RTL reset check on the
-# patched copy. The repeat register must be known after reset, in the
+# patched copy (its sources and headers). The repeat register must be known after reset, in the
 # netlist by its inverted output, a net that the ECO stage names.
 REPEAT_CHECKS := CHECK_SUFFIX=_repeat CHECK_PARTITION_SUFFIX=_eco CHECK_INPUT=final.v \
   CHECK_DESIGN=$(RELEASE_1_1_DESIGN) CHECK_CHAINS_$(TOP)=$(REPEAT_DIR)/repeat_eco.log \

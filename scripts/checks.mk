@@ -78,10 +78,12 @@ endef
 
 CHECK_DESIGN  ?= designs/$(CHECK_TOP).json
 CHECK_TOP_RTL  = $(SIM_MODELS) $(call design_files,$(CHECK_DESIGN))
+# The include folders of the design checked, so that a patched copy's headers are read
+CHECK_TOP_INC  = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["inc"]))' $(CHECK_DESIGN))
 
 .PHONY: reset-x-rtl reset-x-netlist reset-x-bad
 reset-x-rtl:
-	$(call reset_x_check,$(CHECKS_DIR)/reset_rtl,--include rtl \
+	$(call reset_x_check,$(CHECKS_DIR)/reset_rtl,$(addprefix --include ,$(CHECK_TOP_INC)) \
 	  $(addprefix --signal ,$(CHECK_RESET_SIGNALS_RTL)),$(CHECK_TOP_RTL),sim_rtl)
 	grep -q "^reset_x_check: all" $(CHECKS_DIR)/reset_rtl/sim.log
 
