@@ -34,7 +34,12 @@ foreach name $names {
     }
     set box [$inst getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    gui::select Inst $name "" "" 0
+    # The name is a pattern to the selection: it must select this one instance
+    set selected [gui::select Inst $name "" "" 0]
+    if {$selected != 1} {
+        puts "picture_eco: the name $name selected $selected instances, not one"
+        exit 1
+    }
 }
 set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
 set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
@@ -47,3 +52,6 @@ puts "picture_eco: [llength $boxes] instances, area $area um"
 save_image -area $area -resolution $::env(PICTURE_RESOLUTION) \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(PICTURE)
+# The window code's exit status is 0 even after an error, so the caller
+# takes this last line as the run's success
+puts "picture written"
