@@ -75,10 +75,12 @@ define layout_picture
 endef
 
 # The same with the selected instances drawn, which takes the tool's window
-# code (run off-screen); without it, the selection command is refused.
+# code (run off-screen); without it, the selection command is refused. In
+# that mode the tool exits with 0 even after an error or a script's exit 1,
+# so the script's last line, 'picture written', must be in the log.
 define layout_picture_selected
 	QT_QPA_PLATFORM=offscreen $(3) $(PICTURE_TOOL) -gui -no_init -no_splash -exit $(1) > $(2) 2>&1 \
-	  || { tail -20 $(2); exit 1; }
+	  && grep -qx "picture written" $(2) || { tail -20 $(2); exit 1; }
 endef
 
 # One run of the bench in four states: $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG)
