@@ -21,12 +21,20 @@ PARTITION_FAST_LIB ?= $(VIEW_DIR)/$(PARTITION)_fast.lib
 # ---------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------
-# The partition is a black box, timed by its slow view where that exists.
+# The partition is a black box, timed by its slow view where that exists
+# (CI's early run has none). make looks for the view when it reads these
+# rules, so a view that the same call builds later, as 'make partition top'
+# would, is not read: synthesis then stops rather than time the partition
+# as unknown, and the next call finds the view.
 $(TOP_DIR)/synth/$(TOP).v: SYNTH_LIBS := $(call cell_libs,SS) $(TOP_MACRO_LIBS) $(MACRO_LIBS) \
                                          $(wildcard $(PARTITION_SLOW_LIB))
 $(TOP_DIR)/synth/$(TOP).v: export SYNTH_BLACKBOXES := $(PARTITION)
 $(TOP_DIR)/synth/$(TOP).v: $(call stamp,top_synth,$(TOP_RTL) $(wildcard rtl/*.vh) $(TOP_SDC) tools/synth.tcl \
                                 designs/$(TOP).json $(wildcard $(PARTITION_SLOW_LIB)))
+	@if test -f $(PARTITION_SLOW_LIB) && test -z "$(filter $(PARTITION_SLOW_LIB),$(SYNTH_LIBS))"; then \
+	  echo "top synthesis: $(PARTITION_SLOW_LIB) was built after this make call read its rules," \
+	       "so synthesis would not read it: build the partition in a call of its own, then the top"; \
+	  exit 1; fi
 	rm -rf $(TOP_DIR)/synth
 	mkdir -p $(TOP_DIR)/synth
 	printf '%s\n' $(TOP_RTL) > $(TOP_DIR)/synth/rtl.list
