@@ -156,4 +156,7 @@ Notes on the rows:
   sign-off figures come from the checks of record 118, which were not a whole run; the whole run
   of the ``make signoff`` call of record 119, on the same database, gave the same slack (+16.0 ps
   at SS, +34.7 and +7.0 ps of hold at SS and FF) and area.
+- f01's database was built again, byte for byte the same, by the ``make signoff`` call of
+  record 120 on commit 95a4fba, whose whole run of it passed, and its run with ``--release`` on
+  the same clone passed (31 checks, record included).
 
