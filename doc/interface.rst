@@ -151,8 +151,8 @@ The top keeps to these rules, and the partition relies on them:
 * An event in the same beat as a load of its context is seen by that load.
 * The loads of a batch are consecutive beats for slots 0 to n - 1 (n at most B), the first with
   ``cmd_batch_start``. The steps for rows 0 to 63 follow in consecutive beats, unless the top
-  stalls for completion credit or inserts a mask access between two steps. The next batch's loads
-  may follow step 63 in the next beat.
+  stalls for completion credit or inserts a mask or fragment access between two steps. The next
+  batch's loads may follow step 63 in the next beat.
 * A mask write is followed by one beat with ``cmd_op`` 0, in which the partition writes the row
   back. That beat may carry an event.
 * At most one mask or fragment access is in the partition at a time.
@@ -202,7 +202,7 @@ only ``core_clk``.
 A transfer completes at a rising edge of ``core_clk`` at which valid and ready are both high.
 Every ready output is a register output and does not depend on valid in the same cycle. The
 sender must hold valid high and the payload unchanged from the cycle in which valid rises until
-the transfer completes.
+the transfer completes or until ``core_rst_n`` falls, after which the offer may be withdrawn.
 
 4.2 Events
 ----------
@@ -226,7 +226,7 @@ empty after a core reset and after each load.
 A packet-end transfer ends the packet of ``end_context``. The packet-end waits in the input
 register until it is released, and ``end_flow_tag`` is recorded for the context at release.
 Packet-ends are tested in the order of their transfers. ``end_ready`` is low while any of these
-holds:
+holds, and high otherwise:
 
 * the core reset is in effect,
 * CONTROL.enable is 0,
@@ -319,19 +319,24 @@ Figure                Value                 Condition
 Events per partition  1 per cycle           Sustained while no lane is held by an event of a
                                             pending context
 Events on four lanes  4 per cycle           Each cycle's four events go to four different
-                                            partitions and every context is reused no sooner
-                                            than the load bound below
+                                            partitions, every context is reused no sooner
+                                            than the load bound below, and no fragment access
+                                            is in flight
 Packet-ends           1 per 3 cycles        At most
 Batch interval        64 + B cycles         While packet-ends are pending, without completion
-                                            stalls or mask accesses (70 cycles for B = 6)
+                                            stalls or mask or fragment accesses (70 cycles
+                                            for B = 6)
 Packets tested        B per interval        Each against all 1,024 rules
 Alerts                1 per cycle           At most
 First alert           82 cycles             At most, after the packet-end transfer, without
                                             contention
-Packet-end to load    (1 + floor(8 / B)) x  At most, without completion stalls, mask accesses
-                      (64 + B) + B + 4      or an earlier packet-end of the same context
-                      cycles                pending (150 cycles for B = 6)
+Packet-end to load    (1 + floor(8 / B)) x  At most, without completion stalls, mask or
+                      (64 + B) + B + 4      fragment accesses, or an earlier packet-end of
+                      cycles                the same context pending (150 cycles for B = 6)
 ====================  ====================  =================================================
+
+The ingress acts on a load two cycles after it is issued. The held events of its context can then
+leave their lane registers, and ``end_ready`` can rise for its next packet-end in the cycle after.
 
 With events for four different partitions in every cycle, the four lanes run at full rate. With
 uniformly random partitions, the two-entry steering queues gave about 79% of full rate in the
@@ -339,9 +344,11 @@ unit test of ``rce_top``. This is given for information and is not a target.
 
 The first alert of a packet is offered with ``alert_valid`` at most 82 cycles after the edge of
 its packet-end transfer. This holds without contention, that is with no batch in progress, no
-packet-end pending, ``alert_ready`` high, no configuration access in flight, and any position of
-the packet's matching rules. It includes the case in which the packet's last event is accepted at
-the same edge as the packet-end.
+packet-end pending, no event of the packet from an earlier edge still waiting for its partition,
+``alert_ready`` high, no configuration access in flight, and any position of the packet's first
+alerting rule. Each satisfied rule with action enable 0 before that rule can add one cycle. The
+bound includes the case in which the packet's last event is accepted at the same edge as the
+packet-end.
 
 An event of a context whose packet-end is accepted but not yet loaded is held, and its lane
 stalls (section 4.2). Full rate is therefore guaranteed only when every context is reused no
@@ -384,8 +391,9 @@ Order  Condition                      Response  STATUS bit  Effect
 =====  =============================  ========  ==========  ===================
 
 The core reset is in effect from the assertion of ``core_rst_n`` until at most 8 ``core_clk``
-cycles after its release. An access whose address transfer completes later than that gets no
-SLVERR for this cause.
+cycles after its release. An access whose address and data transfers all complete while
+``core_rst_n`` is low gets SLVERR, and one whose last address or data transfer completes more than
+8 ``core_clk`` cycles after the release gets none for this cause.
 
 
 8. Register and memory map
@@ -416,7 +424,8 @@ Byte address      Name            Access  Content
                                           + 4 x w
 ================  ==============  ======  ====================================================
 
-The registers hold 32 bits, and the counters wrap.
+The registers hold 32 bits, and the counters wrap. A counter read returns the count at one
+``core_clk`` edge between its address transfer and its response.
 
 8.2 Registers
 -------------
@@ -431,7 +440,8 @@ Bits  Field   Reset  Description
 31:1          0      Read as 0, writes ignored
 ====  ======  =====  ============================================================
 
-STATUS holds these fields. Writing 1 to a bit clears it, and writing 0 leaves it unchanged.
+STATUS holds these fields. A bit is set when the response of its access is offered. Writing 1 to
+a bit clears it, and writing 0 leaves it unchanged.
 
 ====  ==================  =====  ====================================================
 Bits  Field               Reset  Description
@@ -541,10 +551,11 @@ not accepted.
 ``axi_rst_n`` is asserted asynchronously. ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
 ``s_axi_arready`` and ``s_axi_rvalid`` fall with it, so no AXI transfer completes at an edge at
 which ``axi_rst_n`` is low. An AXI reset alone clears the AXI slave and STATUS. After its release
-``s_axi_awready`` and ``s_axi_arready`` stay low until the synchronized reset has ended and the
-core's configuration path has no access in flight. The first access after that gets its own data
-and response. A write cut off by the AXI reset takes effect whole or not at all. The event,
-packet-end and alert links keep running, and CONTROL, the counters and the memories are kept.
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low until the synchronized reset
+has ended and the core's configuration path has no access in flight. The first access after that
+gets its own data and response. A write cut off by the AXI reset takes effect whole or not at all.
+The event, packet-end and alert links keep running, and CONTROL, the counters and the memories are
+kept.
 
 9.3 Partition reset
 -------------------
@@ -572,11 +583,14 @@ free, either outcome is correct.
 ====================  ========================================================================
 Requests              Outcome
 ====================  ========================================================================
-Fragment entry        A fragment access takes one event slot of its partition, so it sits
-                      between two event beats. Events in earlier beats use the old entry and
-                      events in later beats the new one. Against events that arrive at the
-                      lanes while the access is in flight the order is free. An event accepted
-                      after the write response uses the new entry.
+Fragment entry        A fragment access takes one event slot of its partition, and one beat of
+                      the batch test, like a mask access. In its partition it sits between two
+                      event beats. Events in earlier beats use the old entry and events in
+                      later beats the new one. Against events that arrive at the lanes while
+                      the access is in flight, or that are still in a lane register or
+                      steering queue when its first address or data transfer completes, the
+                      order is free. An event accepted after the write response uses the new
+                      entry.
 Mask row              A mask access is inserted between two steps, or outside a batch. A write
                       of row k inserted between steps j and j + 1 reaches that batch when k is
                       above j, and otherwise reaches the next batch first. During a sequence
@@ -596,9 +610,10 @@ Action row            A rule-action write is a read-modify-write of the 128-bit 
                       from the first pick after the write, and the claims of earlier picks
                       of the packet stand (release 1.1).
 Flow tag row          A read returns the tag of the last packet-end of that context released
-                      before the read reaches the table. Against a packet-end accepted less
-                      than 8 ``core_clk`` cycles before the read address transfer, or still
-                      waiting in the input register at that transfer, the order is free.
+                      before the read reaches the table. Against a packet-end accepted from 8
+                      ``core_clk`` cycles before the read address transfer until the read
+                      response, or still waiting in the input register at that transfer, the
+                      order is free.
 One partition         Events for one partition from several lanes are taken in round robin.
                       The order between lanes is free and has no effect, because setting a
                       vector bit is idempotent.
@@ -619,6 +634,6 @@ Read and write        When a read address and a write address or write data are 
                       of the other is taken until the first one's response transfer has
                       completed.
 CONTROL.enable        Against events and packet-ends offered while the write is in flight the
-                      order is free. From the write response on, the readies follow the new
-                      value.
+                      order is free. From the cycle in which ``s_axi_bvalid`` rises for the
+                      write, the readies follow the new value.
 ====================  ========================================================================

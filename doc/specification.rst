@@ -392,10 +392,10 @@ Target                   Path                                                   
 =======================  ==========================================================  ======================
 STATUS                   AXI slave                                                   None
 CONTROL, counters, INFO  ``rce_config``                                              None
-Fragment entry           Sequencer, then a beat with ``cmd_op`` 5 or 6 to the        One event slot of that
-                         owning partition, at the insertion points of a mask         partition
-                         access. That partition's event slot is blocked in the
-                         beat.
+Fragment entry           Sequencer, then a beat with ``cmd_op`` 5 or 6 to the        One beat in all
+                         owning partition, at the insertion points of a mask         partitions, in which
+                         access                                                      that partition's event
+                                                                                     slot is blocked
 Mask word                Sequencer, then a beat with ``cmd_op`` 3 or 4 to the        One beat for a read,
                          owning partition, between two steps or outside a batch. A   two for a write, in
                          write is a read-modify-write through the macros' read       all partitions
@@ -495,7 +495,9 @@ Event and packet-end ports   360 ps outside delay in ``func``, for the ready out
 Alert ports                  410 ps outside delay in ``func``. ``alert_ready`` then passes a
                              few gates to the alert output register (section 7).
 AXI ports                    900 ps outside delay in ``func``, against ``axi_clk``
-Clock, reset and test ports  360 ps outside delay in ``func``
+Test ports                   360 ps outside delay in ``func``
+Reset ports                  Asynchronous, with the assertion bounds of the Hagenia-RCE
+                             integration notes, section 5
 Every port in ``shift``      1.0 ns each way
 Port driver and load         ``BUFx2_ASAP7_75t_R``, 4 fF
 Macro timing                 Typical views derated by 10%
