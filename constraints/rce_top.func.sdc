@@ -46,13 +46,28 @@ set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # In the flow the enable gets at least the shift period, since it only
-    # switches in shift and reaches every scan flop of the die. Setup counts
-    # in cycles of the capturing clock, hold in core_clk cycles.
+    # In the flow the enable only switches between shift and capture, and it
+    # reaches every scan flop of the die. It must settle at every scan flop
+    # of both clocks within one shift cycle of 5,000 ps (200 MHz, Hagenia-RCE
+    # specification, section 15) before the next capture edge, so each bound
+    # is the largest whole number of the capturing clock's cycles within
+    # that: 5 x 909 = 4,545 ps to core_clk and 2 x 1,818 = 3,636 ps to
+    # axi_clk. Setup counts in cycles of the capturing clock, hold in
+    # core_clk cycles, the clock of the enable's input delay, and each hold
+    # multiplier brings the hold check back to the launching edge.
+    #
+    # The layouts of releases 1.0 to 1.1 were built with 3 axi_clk cycles,
+    # 5,454 ps, which is wider than a shift cycle. Their stages set
+    # FLOW_SCAN_EN_AXI_CYCLES to 3, so that they rebuild as they were signed
+    # off; every later stage takes the bound of 2.
+    set scan_en_axi_cycles 2
+    if {[info exists ::env(FLOW_SCAN_EN_AXI_CYCLES)]} {
+        set scan_en_axi_cycles $::env(FLOW_SCAN_EN_AXI_CYCLES)
+    }
     set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_clocks core_clk]
     set_multicycle_path -hold  4 -from [get_ports scan_en] -to [get_clocks core_clk]
-    set_multicycle_path -setup 3 -from [get_ports scan_en] -to [get_clocks axi_clk]
-    set_multicycle_path -hold  4 -from [get_ports scan_en] -to [get_clocks axi_clk]
+    set_multicycle_path -setup $scan_en_axi_cycles -from [get_ports scan_en] -to [get_clocks axi_clk]
+    set_multicycle_path -hold  [expr {2 * ($scan_en_axi_cycles - 1)}] -from [get_ports scan_en] -to [get_clocks axi_clk]
 }
 
 # ---------------------------------------------------------------

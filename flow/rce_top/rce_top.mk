@@ -43,7 +43,7 @@ $(TOP_DIR)/synth/$(TOP).v: $(call stamp,top_synth,$(TOP_RTL) $(wildcard rtl/*.vh
 # ---------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------
-top_env = LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) FLOW_SCAN_FREE=1 \
+top_env = LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) FLOW_SCAN_FREE=1 FLOW_SCAN_EN_AXI_CYCLES=3 \
   LEF_FILES="$(CELL_LEFS) $(TOP_MACRO_LEFS) $(PARTITION_LEF)" \
   LIB_FILES="$(call cell_libs,SS) $(TOP_MACRO_LIBS) $(PARTITION_SLOW_LIB)"
 top_corner_env = $(top_env) FAST_LIB_FILES="$(call cell_libs,FF) $(TOP_MACRO_LIBS) $(PARTITION_FAST_LIB)"
