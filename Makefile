@@ -324,16 +324,22 @@ include scripts/kit_update.mk
 # ---------------------------------------------------------------
 include eco/release_1_1.mk
 include flow/repeat_eco.mk
+
+# ---------------------------------------------------------------
+# Release 1.2
+# ---------------------------------------------------------------
+include eco/release_1_2.mk
+include flow/eco_1_2.mk
 include flow/equiv.mk
 
 # ---------------------------------------------------------------
 # Pictures for the documents
 # ---------------------------------------------------------------
 # Coarser copies of the routed layouts as they stand in build/, committed
-# under doc/images; the release 1.1 top at the flow's own resolution, as the
-# committed top picture of the flow's final stage, and the cells that release
-# 1.1 added, selected in a crop of the top around them. The release 1.1 top
-# reads the partition's ECO abstract.
+# under doc/images; the release 1.1 and 1.2 tops at the flow's own
+# resolution, as the committed top picture of the flow's final stage, and the
+# cells that each release added, selected in a crop of the top around them.
+# The release tops read the partition's ECO abstract.
 repeat_picture_env = LEVEL=$(TOP) LEF_FILES="$(CELL_LEFS) $(TOP_MACRO_LEFS) $(abspath $(PARTITION_ECO_LEF))"
 .PHONY: doc-images
 doc-images:
@@ -349,12 +355,17 @@ doc-images:
 	$(call layout_picture_selected,flow/lib/picture_eco.tcl,$(BUILD)/doc_image_top_repeat_cells.log,\
 	  $(repeat_picture_env) DEF_FILE=$(REPEAT_DIR)/final.def PICTURE=doc/images/rce_top_repeat_cells.png \
 	  PICTURE_CHANGED_LIST=$(ECO_LIST_DIR)/$(TOP)_repeat_changed.csv PICTURE_RESOLUTION=0.05 PICTURE_MARGIN=6)
+	$(call layout_picture,flow/lib/picture.tcl,$(BUILD)/doc_image_top_1_2.log,\
+	  $(repeat_picture_env) DEF_FILE=$(R12_DIR)/final.def PICTURE=doc/images/rce_top_1_2_final.png)
+	$(call layout_picture_selected,flow/lib/picture_eco.tcl,$(BUILD)/doc_image_top_1_2_cells.log,\
+	  $(repeat_picture_env) DEF_FILE=$(R12_DIR)/final.def PICTURE=doc/images/rce_top_1_2_cells.png \
+	  PICTURE_CHANGED_LIST=$(ECO_LIST_DIR)/$(TOP)_1_2_changed.csv PICTURE_RESOLUTION=0.25 PICTURE_MARGIN=6)
 
 # ---------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------
 # Each step runs even after a failed one, and the last line counts them.
-CI_STEPS := check-tools bench ci-function ci-repeat ci-partition ci-equiv ci-early ci-early-top
+CI_STEPS := check-tools bench ci-function ci-repeat ci-1.2 ci-partition ci-equiv ci-early ci-early-top
 
 .PHONY: ci
 ci:
@@ -383,13 +394,20 @@ ci-repeat:
 	$(MAKE) --no-print-directory repeat-mutants
 	$(MAKE) --no-print-directory repeat-mutants-bad
 
+# Release 1.2's bench on its patched RTL, and its two tests of the mends on
+# release 1.1's RTL, where each must fail
+.PHONY: ci-1.2
+ci-1.2:
+	$(MAKE) --no-print-directory bench-1.2
+	$(MAKE) --no-print-directory bench-1.2-defects
+
 # ---------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------
 # Both levels from the RTL to GDS, frozen and after the kit update ECO, and
-# the top of release 1.1 after them; the whole sign-off run of each of the
-# five databases, the project's own checks of the three states with their bad
-# inputs, the equivalence proofs of the ECO netlists, the ECOs'
+# the tops of releases 1.1 and 1.2 after them; the whole sign-off run of each
+# of the six databases, the project's own checks of the four states with
+# their bad inputs, the equivalence proofs of the ECO netlists, the ECOs'
 # changed-instance lists and the hand-off views.
 #
 # Each step is one make call of its own, serial inside (-j1), with its output
@@ -403,9 +421,10 @@ ci-repeat:
 SIGNOFF_STEPS := partition signoff-partition top signoff-top checks checks-bad \
                  kit-update partition-kit-eco partition-kit-eco-views signoff-partition-eco \
                  top-kit-eco signoff-top-eco checks-eco check-banned-bad check-macros-frozen-bad \
-                 eco-lists repeat-synth repeat-eco signoff-top-repeat checks-repeat repeat-eco-list equiv-eco \
+                 eco-lists repeat-synth repeat-eco signoff-top-repeat checks-repeat repeat-eco-list \
+                 synth-1.2 eco-1.2 signoff-top-1.2 checks-1.2 eco-list-1.2 equiv-eco \
                  handoff handoff-check-bad
-SIGNOFF_LOGS  := $(foreach config,$(PARTITION) $(TOP) $(PARTITION)_eco $(TOP)_eco $(TOP)_repeat,\
+SIGNOFF_LOGS  := $(foreach config,$(PARTITION) $(TOP) $(PARTITION)_eco $(TOP)_eco $(TOP)_repeat $(TOP)_1_2,\
                    $(BUILD)/signoff/$(config).log)
 SIGNOFF_JOBS  ?= 3
 STEP_DIR      := $(BUILD)/signoff/steps
@@ -432,21 +451,31 @@ step_after_repeat-eco              := top-kit-eco partition-kit-eco-views
 step_after_signoff-top-repeat      := repeat-eco repeat-synth signoff-partition-eco
 step_after_checks-repeat           := signoff-top-repeat
 step_after_repeat-eco-list         := repeat-eco
-step_after_equiv-eco               := partition-kit-eco top-kit-eco repeat-eco repeat-synth
-step_after_handoff                 := partition-kit-eco-views top-kit-eco repeat-eco
+step_after_synth-1.2               := partition-kit-eco-views
+step_after_eco-1.2                 := repeat-eco partition-kit-eco-views
+step_after_signoff-top-1.2         := eco-1.2 synth-1.2 signoff-partition-eco
+step_after_checks-1.2              := signoff-top-1.2
+step_after_eco-list-1.2            := eco-1.2
+step_after_equiv-eco               := partition-kit-eco top-kit-eco repeat-eco repeat-synth eco-1.2 synth-1.2
+step_after_handoff                 := partition-kit-eco-views top-kit-eco repeat-eco eco-1.2
 step_after_handoff-check-bad       := handoff
 
 step_pass = $(addprefix $(STEP_DIR)/,$(addsuffix .pass,$(1)))
 
 # A whole sign-off run of the top holds up to 14 GB. Three of them side by
 # side outgrew the machine's 47 GB, and one was killed for memory, so the
-# release 1.1 run also waits for the frozen top's run: at most two run at a
-# time. This order is for memory alone, and the step reads nothing of it;
-# a failed frozen top run still leaves the release 1.1 run unrun.
+# release 1.1 run also waits for the frozen top's run, and the release 1.2
+# run for the kit update top's run: of the four, the frozen and kit update
+# runs can run together, and each release run only once one of them has
+# ended, so at most two run at a time. This order is for memory alone, and
+# the step reads nothing of it; a failed frozen or kit update top run still
+# leaves the release run behind it unrun.
 step_waits_signoff-top-repeat      := signoff-top
+step_waits_signoff-top-1.2         := signoff-top-eco
 
 # Steps that build layout stages, and every step that a step follows
-BUILD_STEPS  := partition top kit-update partition-kit-eco partition-kit-eco-views top-kit-eco repeat-synth repeat-eco
+BUILD_STEPS  := partition top kit-update partition-kit-eco partition-kit-eco-views top-kit-eco repeat-synth repeat-eco \
+                synth-1.2 eco-1.2
 steps_before  = $(sort $(foreach step,$(step_after_$(1)),$(step) $(call steps_before,$(step))))
 
 # A stage is built by its own step alone. A step first asks make whether the

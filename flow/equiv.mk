@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# equiv.mk  Equivalence of the ECO and release 1.1 netlists
+# equiv.mk  Equivalence of the ECO and release netlists
 # ---------------------------------------------------------------
 
 include tools/equiv.mk
@@ -68,6 +68,40 @@ repeat-equiv: $(REPEAT_REFERENCE) $(REPEAT_EQUIV_NETLIST)/final.v tools/equiv/to
 	  $(REPEAT_EQUIV_NETLIST)/final.v,tools/equiv/top.yaml,$(TOP_EQUIV_LIBS))
 
 # ---------------------------------------------------------------
+# Release 1.2 against its patched RTL
+# ---------------------------------------------------------------
+# As for release 1.1: the synthesized netlist and the ECO's are proved
+# against the patched RTL, searched with the stages of the patched
+# synthesis.
+R12_REFERENCE     := $(R12_DIR)/equiv_reference/$(TOP).v
+R12_EQUIV_NETLIST := $(R12_DIR)/equiv_netlists
+
+$(R12_REFERENCE): $(RELEASE_1_2_COPY) $(call stamp,equiv_1_2_reference,designs/$(TOP).json tools/equiv.mk)
+	mkdir -p $(dir $@)
+	printf '%s\n' $(R12_RTL) > $(dir $@)rtl.list
+	$(call equiv_box_reference,$(TOP),$@,$(dir $@)rtl.list,scan_out,$(PARTITION),$(RELEASE_1_2_DIR)/rtl,\
+	  $(TOP_EQUIV_LIBS))
+
+$(R12_EQUIV_NETLIST)/synth.v: $(R12_DIR)/synth/$(TOP).v $(call stamp,top_equiv_netlist,scripts/netlist_without_ports.py)
+	mkdir -p $(dir $@)
+	$(call equiv_netlist,$<,$(TOP),$@)
+
+$(R12_EQUIV_NETLIST)/final.v: $(R12_DIR)/final.v $(call stamp,top_equiv_netlist,scripts/netlist_without_ports.py)
+	mkdir -p $(dir $@)
+	$(call equiv_netlist,$<,$(TOP),$@)
+
+.PHONY: equiv-1.2-synth equiv-1.2
+equiv-1.2-synth: $(R12_REFERENCE) $(R12_EQUIV_NETLIST)/synth.v tools/equiv/top.yaml
+	$(call equiv_box_stages,$(R12_DIR)/synth/stages,$(R12_REFERENCE),$(R12_DIR)/equiv_stages)
+	$(call equiv_job,$(R12_DIR)/equiv_synth,$(R12_REFERENCE),$(R12_DIR)/equiv_stages,\
+	  $(R12_EQUIV_NETLIST)/synth.v,tools/equiv/top.yaml,$(TOP_EQUIV_LIBS))
+
+equiv-1.2: $(R12_REFERENCE) $(R12_EQUIV_NETLIST)/final.v tools/equiv/top.yaml
+	$(call equiv_box_stages,$(R12_DIR)/synth/stages,$(R12_REFERENCE),$(R12_DIR)/equiv_stages)
+	$(call equiv_job,$(R12_DIR)/equiv_final,$(R12_REFERENCE),$(R12_DIR)/equiv_stages,\
+	  $(R12_EQUIV_NETLIST)/final.v,tools/equiv/top.yaml,$(TOP_EQUIV_LIBS))
+
+# ---------------------------------------------------------------
 # Partition after the kit update ECO
 # ---------------------------------------------------------------
 # The reference is written from the released RTL in the job's own folder,
@@ -101,3 +135,5 @@ equiv-eco:
 	$(MAKE) --no-print-directory top-equiv-kit-eco
 	$(MAKE) --no-print-directory repeat-equiv-synth
 	$(MAKE) --no-print-directory repeat-equiv
+	$(MAKE) --no-print-directory equiv-1.2-synth
+	$(MAKE) --no-print-directory equiv-1.2

@@ -1,15 +1,15 @@
 # ---------------------------------------------------------------
 # handoff.mk  Hand-off views of both levels, frozen and ECO, and of the
-#             top of release 1.1
+#             tops of releases 1.1 and 1.2
 # ---------------------------------------------------------------
 
 HANDOFF_DIR    := $(BUILD)/handoff
 HANDOFF_LOGS   := $(HANDOFF_DIR)/logs
 HANDOFF_LEVELS := $(PARTITION) $(TOP)
 HANDOFF_STATES := frozen eco
-# Release 1.1 changes the top alone: its partition views are those of the
-# kit update ECO.
-HANDOFF_TOP_STATES := $(HANDOFF_STATES) release_1_1
+# Releases 1.1 and 1.2 change the top alone: their partition views are
+# those of the kit update ECO.
+HANDOFF_TOP_STATES := $(HANDOFF_STATES) release_1_1 release_1_2
 HANDOFF_MODES  := func shift
 
 # Corners of the views and parasitics, with the kit's name for each
@@ -19,16 +19,18 @@ HANDOFF_KIT_CORNER_typical := TT
 HANDOFF_KIT_CORNER_fast    := FF
 
 # Layouts are taken as they stand, from the level flows (frozen), the kit
-# update ECO (eco) and the functional ECO of release 1.1 (release_1_1). They
+# update ECO (eco) and the functional ECOs of releases 1.1 (release_1_1) and
+# 1.2 (release_1_2). They
 # are named by their full paths, which match none of the flows' rules, so
 # nothing is rebuilt from here and a missing one stops make.
 HANDOFF_SUFFIX_frozen      :=
 HANDOFF_SUFFIX_eco         := _eco
 HANDOFF_SUFFIX_release_1_1 := _repeat
+HANDOFF_SUFFIX_release_1_2 := _1_2
 handoff_source = $(abspath $(BUILD)/$(1)$(HANDOFF_SUFFIX_$(2)))
 handoff_folder = $(HANDOFF_DIR)/$(1)/$(2)
 # The partition's state under a top state
-handoff_partition_state = $(if $(filter release_1_1,$(1)),eco,$(1))
+handoff_partition_state = $(if $(filter release_1_1 release_1_2,$(1)),eco,$(1))
 
 # Extraction rules of each state, as the README of the views names them;
 # the stages choose their rules themselves, and these select nothing. ASAP7
@@ -38,6 +40,7 @@ handoff_partition_state = $(if $(filter release_1_1,$(1)),eco,$(1))
 HANDOFF_RULES_frozen := $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_RULES_eco    := $(abspath $(KIT_UPDATE_DIR)/rcx_scaled.rules)
 HANDOFF_RULES_release_1_1 := $(HANDOFF_RULES_eco)
+HANDOFF_RULES_release_1_2 := $(HANDOFF_RULES_eco)
 
 handoff_files = $(addprefix $(call handoff_folder,$(1),$(2))/,$(1).gds $(1).lef $(1).v \
                   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
@@ -102,8 +105,16 @@ $(HANDOFF_TOP_SDC): $(call stamp,handoff_top_sdc,$(TOP_SDC))
 	mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $(TOP_SDC) > $@
 
+# The scan enable's bound to axi_clk of each state's layout stages
+# (constraints/rce_top.func.sdc)
+HANDOFF_SCAN_EN_AXI_CYCLES_frozen      := 3
+HANDOFF_SCAN_EN_AXI_CYCLES_eco         := 3
+HANDOFF_SCAN_EN_AXI_CYCLES_release_1_1 := 3
+HANDOFF_SCAN_EN_AXI_CYCLES_release_1_2 := 2
+
 handoff_partition_view_dir = $(call handoff_source,$(PARTITION),$(call handoff_partition_state,$(1)))/views
 handoff_top_env = LEVEL=$(TOP) LEVEL_DIR=$(call handoff_source,$(TOP),$(1)) FLOW_SCAN_FREE=1 \
+  FLOW_SCAN_EN_AXI_CYCLES=$(HANDOFF_SCAN_EN_AXI_CYCLES_$(1)) \
   VIEW_DIR=$(call handoff_folder,$(TOP),$(1)) \
   LEF_FILES="$(CELL_LEFS) $(TOP_MACRO_LEFS) $(call handoff_partition_view_dir,$(1))/$(PARTITION).lef"
 handoff_top_libs = $(call cell_libs,$(HANDOFF_KIT_CORNER_$(2))) $(TOP_MACRO_LIBS) \
@@ -157,6 +168,7 @@ handoff_check = mkdir -p $(dir $(4)) && \
 HANDOFF_TITLE_frozen      := frozen design
 HANDOFF_TITLE_eco         := after the kit update ECO
 HANDOFF_TITLE_release_1_1 := release 1.1, the repeat bit's functional ECO after the kit update ECO
+HANDOFF_TITLE_release_1_2 := release 1.2, the reset and credit mends' functional ECO after release 1.1
 handoff_readme_title = $(1), $(HANDOFF_TITLE_$(2))
 handoff_rules_text = $(if $(filter frozen,$(2)),the kit's extraction rules as installed,\
   the kit update's rules with M2 to M5 capacitance x1.12)
@@ -165,15 +177,15 @@ handoff_models_text = $(if $(filter $(PARTITION),$(1)),The partition flow writes
 
 handoff_top_notes = \
   echo "The top's models are written over the partition's models of the same state"; \
-  echo "(at release 1.1, those of the kit update ECO, which the release leaves as"; \
-  echo "they are)."; \
+  echo "(at releases 1.1 and 1.2, those of the kit update ECO, which the releases"; \
+  echo "leave as they are)."; \
   echo "The model writer leaves out the exceptions with -to or -through points (the"; \
   echo "setup cut to scan_out, the reset maximum delays and the scan enable's"; \
   echo "multicycle paths), so the models can be tighter than the constraints there.";
 
 define handoff_readme
 	{ echo "$(call handoff_readme_title,$(1),$(2))"; echo; \
-	  echo "Hand-off views of $(1), written by make handoff-$(subst _,-,$(subst 1_1,1.1,$(2))) from the routed database"; \
+	  echo "Hand-off views of $(1), written by make handoff-$(subst _,-,$(subst 1_2,1.2,$(subst 1_1,1.1,$(2)))) from the routed database"; \
 	  echo "in $(patsubst $(CURDIR)/%,%,$(call handoff_source,$(1),$(2))) at commit $$(git describe --always --dirty)."; \
 	  echo; \
 	  printf '%-28s %s\n' File Content \
@@ -222,13 +234,14 @@ $(foreach state,$(HANDOFF_TOP_STATES),\
   $(eval $(call handoff_top_views,$(state))))
 
 # The partition goes first, since the top's read-back takes its views.
-.PHONY: handoff handoff-frozen handoff-eco handoff-release-1.1 handoff-check-bad \
+.PHONY: handoff handoff-frozen handoff-eco handoff-release-1.1 handoff-release-1.2 handoff-check-bad \
         $(foreach state,$(HANDOFF_STATES),handoff-check-$(PARTITION)-$(state)) \
         $(foreach state,$(HANDOFF_TOP_STATES),handoff-check-$(TOP)-$(state))
 handoff-frozen: handoff-check-$(PARTITION)-frozen handoff-check-$(TOP)-frozen
 handoff-eco: handoff-check-$(PARTITION)-eco handoff-check-$(TOP)-eco
 handoff-release-1.1: handoff-check-$(PARTITION)-eco handoff-check-$(TOP)-release_1_1
-handoff: handoff-frozen handoff-eco handoff-release-1.1
+handoff-release-1.2: handoff-check-$(PARTITION)-eco handoff-check-$(TOP)-release_1_2
+handoff: handoff-frozen handoff-eco handoff-release-1.1 handoff-release-1.2
 
 # A frozen partition folder whose abstract has lost one pin must fail.
 HANDOFF_BAD := $(HANDOFF_DIR)/bad/$(PARTITION)
