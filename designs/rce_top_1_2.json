@@ -66,9 +66,7 @@
       "+test=reuse",
       "+test=action_row",
       "+test=cases",
-      "+test=repeat",
-      "+test=reset_pulse",
-      "+test=stall_access"
+      "+test=repeat"
     ]
   },
   "spec": "doc/specification.rst",

@@ -82,9 +82,11 @@ bench-1.2: $(RELEASE_1_2_COPY)
 	done 3< $(R12_BENCH_DIR)/runs.txt; \
 	echo "bench-1.2: $$failed of $$runs runs failed"; test $$runs -gt 0 && test $$failed -eq 0
 
-# The two tests of the mends on release 1.1's RTL, with release 1.2's bench:
-# each must end in the bench's failure verdict, as each defect shows there.
-R12_DEFECT_TESTS := +test=reset_pulse +test=stall_access
+# The two tests of the mends on release 1.1's RTL, with release 1.2's bench,
+# alone and within the runs of the design description that hold them (the
+# bench has twelve runs at most): each must end in the bench's failure
+# verdict, as each defect shows there.
+R12_DEFECT_TESTS := +test=reset_pulse +test=stall_access +test=reset_core +test=backpressure
 
 .PHONY: bench-1.2-defects
 bench-1.2-defects: $(RELEASE_1_2_COPY)

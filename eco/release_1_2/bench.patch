@@ -239,7 +239,23 @@ diff -ruN pa/tb/rce_tb.sv pb/tb/rce_tb.sv
        default: begin
          fail($sformatf("unknown run %s", test_name));
          finish_bench();
-@@ -4083,5 +4298,7 @@
+@@ -4072,16 +4287,21 @@
+   // one process small enough to compile quickly
+   initial begin @(start_run); if (test_name == "workload")     begin run_workload();     finish_bench(); end end
+   initial begin @(start_run); if (test_name == "latency")      begin run_latency();      finish_bench(); end end
+-  initial begin @(start_run); if (test_name == "reset_core")   begin run_reset_core();   finish_bench(); end end
++  // The core reset run also takes the sub-cycle reset pulses, and the
++  // backpressure run the configuration accesses in a long alert stall, so
++  // that the bench keeps to twelve runs. Each can also run alone.
++  initial begin @(start_run); if (test_name == "reset_core")   begin run_reset_core();   run_reset_pulse();  finish_bench(); end end
+   initial begin @(start_run); if (test_name == "reset_axi")    begin run_reset_axi();    finish_bench(); end end
+   initial begin @(start_run); if (test_name == "config")       begin run_config();       finish_bench(); end end
+   initial begin @(start_run); if (test_name == "dedupe")       begin run_dedupe();       finish_bench(); end end
+-  initial begin @(start_run); if (test_name == "backpressure") begin run_backpressure(); finish_bench(); end end
++  initial begin @(start_run); if (test_name == "backpressure") begin run_backpressure(); run_stall_access(); finish_bench(); end end
+   initial begin @(start_run); if (test_name == "short_batch")  begin run_short_batch();  finish_bench(); end end
+   initial begin @(start_run); if (test_name == "back_to_back") begin run_back_to_back(); finish_bench(); end end
+   initial begin @(start_run); if (test_name == "reuse")        begin run_reuse();        finish_bench(); end end
    initial begin @(start_run); if (test_name == "action_row")   begin run_action_row();   finish_bench(); end end
    initial begin @(start_run); if (test_name == "cases")        begin run_cases();        finish_bench(); end end
    initial begin @(start_run); if (test_name == "repeat")       begin run_repeat();       finish_bench(); end end
