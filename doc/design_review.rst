@@ -9,8 +9,9 @@ were found later by reading the plan and were fixed in the same way. DR-16 was f
 south strip was integrated with the north strip, and DR-17 by the bench's reset runs. Both were
 fixed in the RTL. DR-18 and DR-19 were found by routing the top and changed its floorplan. DR-22 to
 DR-27 come from the review of the release 1.1 change (specification, section 20), by a reviewer who
-read only the specification, the interface and the change, before any work on it. Later work that
-changes the architecture gets the same review.
+read only the specification, the interface and the change, before any work on it. DR-28 and DR-29
+were found by directed tests at the ports of the release 1.1 top and are mended in release 1.2
+(specification, section 21). Later work that changes the architecture gets the same review.
 
 The findings are listed below. Bench runs are runs of the top-level testbench, and the message
 and pipeline models are those of the Hagenia-RCE specification, section 19.
@@ -96,9 +97,9 @@ DR-13  high      The reset synchronizer covers only        Two flops without asy
                  assertion this can corrupt a table write  gates the port outputs.               crossing check
                  or a request crossing the bridge.
 DR-14  high      The batch header needs a completion       The header takes a credit at the      Bench run backpressure (the
-                 queue entry that no credit reserved.      first load beat.                      queue filled exactly at a
-                 With ``alert_ready`` low the queue can                                          batch end)
-                 be exactly full after step 63, and the
+                 queue entry that no credit reserved.      first load beat, and a batch starts   queue filled exactly at a
+                 With ``alert_ready`` low the queue can    only with a second credit free, for   batch end)
+                 be exactly full after step 63, and the    step 0 (DR-29).
                  next header is lost.
 DR-15  medium    The synchronous bridge had no allowance   A maximum skew of 20 ps between the   Sign-off timing in ``func``
                  for skew between the two clock ports.     ports, a limit on chip integration,   at both corners
@@ -186,4 +187,19 @@ DR-27  low       Plain rule 1, repeat rule 2 and plain     ALERT_COUNT counts ev
                  rule 3, all ID 5, in one packet. The      alert, repeat alerts included, and    read back)
                  interface does not say whether the        every satisfied enabled rule adds
                  repeat alert counts in ALERT_COUNT.       one to exactly one counter.
+DR-28  high      ``core_rst_n`` falls in the low phase of  The hit link and the configuration    Bench run reset_core of
+                 ``core_clk`` and rises 200 ps later,      reply chain are reset by the          release 1.2, with 56
+                 while a batch steps. The top's internal   partitions' copies of the reset, one  sub-cycle pulse points in
+                 reset lasts two cycles and the            cycle after the top's logic           each of two batch forms; it
+                 partitions' starts two cycles later, so   (specification, section 12).          fails on release 1.1
+                 their last hit words enter the top's
+                 cleared completion queue, and old
+                 alerts, or alerts of no packet, come
+                 out.
+DR-29  high      ``alert_ready`` stays low, and the last   A batch starts only with two          Bench run backpressure of
+                 credit goes to a batch header. The batch  credits, the header's and step 0's    release 1.2, with four kinds
+                 stands after its loads, before step 0,    (specification, section 5).           of access, each answered
+                 where no configuration beat may go in,                                          within 64 cycles; it fails
+                 so a mask read waits until                                                      on release 1.1
+                 ``alert_ready`` rises.
 =====  ========  ========================================  ====================================  ============================

@@ -262,7 +262,10 @@ bitmaps, alert FIFO and counters, and sets CONTROL.enable to 1. It keeps the fra
 masks, rule actions and flow tags. An AXI reset clears the AXI slave and STATUS, and the event,
 packet-end and alert links run on. Because the memories have no reset, every fragment entry and
 action word must be written before traffic (Hagenia-RCE interface, section 8.7). The partitions
-take the core reset from the top as ``core_reset``, active high and synchronous.
+take the core reset from the top as ``core_reset``, active high and synchronous, two cycles after
+the top's own logic, and the top drops their hit words and configuration replies until then. A
+pulse of ``core_rst_n`` of any length, one that holds no ``core_clk`` edge included, resets the
+core whole.
 
 
 7. Test
@@ -451,3 +454,44 @@ SDC, both modes     Unchanged
 
 The differences were read from the views that the ``make signoff`` call of record 119 built and
 read back from a clean clone; a build in another checkout gave the same views byte for byte.
+
+
+12. Release 1.2
+===============
+
+Release 1.2 mends two defects of release 1.1 in the top (Hagenia-RCE specification, section 21):
+a core reset pulse that holds no ``core_clk`` edge now resets the core whole, and a stall of
+``alert_ready`` no longer holds configuration accesses back. It is a functional ECO of the
+release 1.1 top, with the partition unchanged. The changes seen by chip integration are listed
+below.
+
+=====================  =========================================================================
+Item                   Change in release 1.2
+=====================  =========================================================================
+Pins                   None. Outline, pins, pin order and macro placement equal those of the
+                       release 1.1 top.
+Core reset             Any pulse of ``core_rst_n`` resets the core whole (section 6). The
+                       release edges are those of release 1.1.
+Configuration access   Answered while ``alert_ready`` is low, as in any other stall.
+Register map, INFO     Unchanged, so software cannot read the release from INFO.
+Scan                   No flop added. Chains, their order and the scan ports are unchanged.
+=====================  =========================================================================
+
+``make handoff`` (or ``make handoff-release-1.2``) writes the release 1.2 views of the top in
+``build/handoff/rce_top/release_1_2`` and reads them back as it reads the others. The partition's
+views of release 1.2 are those of the kit update ECO, in ``build/handoff/rce_partition/eco``.
+
+==================  ==============================================================================
+View of the top     Release 1.2 against release 1.1
+==================  ==============================================================================
+GDS                 Take again: eight cells added and one replaced, 20 nets routed again
+Netlist             Take again: the same cells
+SPEF, each corner   Take again: the nets of the new cells and those routed again
+Liberty, SS/TT/FF   Take again: arcs moved by up to 2.5 ps at SS, 1.6 ps at TT and 1.5 ps at FF
+LEF abstract        Unchanged, byte for byte
+SDC, both modes     Unchanged
+==================  ==============================================================================
+
+The differences were read from the views of both releases that ``make handoff-release-1.1`` and
+``make handoff-release-1.2`` built in one checkout at commit 128a5f7, with changes to the
+documents only (record 121).

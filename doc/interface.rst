@@ -305,7 +305,8 @@ one packet in ascending rule number.
 ``alert_ready`` may be low for any number of cycles, and no alert is lost. Once ``alert_valid``
 is high, it stays high with ``alert_data`` unchanged until the transfer completes. Only a core
 reset removes an offered alert. A long stall of ``alert_ready`` stalls the batch test, then fills
-the pending queue, and then holds ``end_ready`` low.
+the pending queue, and then holds ``end_ready`` low. It holds no configuration access back: mask
+and fragment accesses go in between two steps or before a batch, as without the stall.
 
 
 6. Throughput and latency
@@ -537,7 +538,8 @@ allow.
 
 A core reset alone clears the lane registers, steering queues, packet-end input register, pending
 queue, closing, held and pending flags, vectors, batch state, completion queue, reported-ID
-bitmaps and alert FIFO, so every accepted event, pending packet-end and queued alert is lost. It
+bitmaps and alert FIFO, so every accepted event, pending packet-end and queued alert is lost,
+for a pulse of ``core_rst_n`` of any length, one that holds no ``core_clk`` edge included. It
 clears the counters and sets CONTROL.enable to 1. It keeps the fragment table, rule masks, rule
 actions and flow tags. The AXI slave keeps running and STATUS stays accessible. Other accesses
 that meet the core reset get SLVERR, and an access in flight when the core reset is asserted

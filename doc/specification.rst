@@ -173,8 +173,9 @@ rate is guaranteed.
 5. Batch test
 =============
 
-The batch controller in the north strip starts a batch whenever the test engine is free and
-packet-ends are pending. A batch of n contexts passes the stages below.
+The batch controller in the north strip starts a batch whenever the test engine is free,
+packet-ends are pending and two completion credits are free. A batch of n contexts passes the
+stages below.
 
 ==============  =========  ======  ========================================================
 Stage           Place      Cycles  Work
@@ -201,12 +202,15 @@ words for step k reach the south strip together. The batch-start marker returns 
 so the south strip knows exactly where each batch's words begin.
 
 The sequencer keeps a credit counter, set to the completion queue depth of 16 at reset. It spends
-one credit for each step beat and one for each batch header, the latter at the first load beat,
-and issues neither without a credit. The south strip returns a credit for every hit word that
-arrives empty and for every queue entry that leaves, and holds some back while a header waits
-(section 7). A burst of hits therefore stalls all partitions together, and no word or header
-finds the queue full. The sequencer inserts configuration beats only while no batch runs or
-between two steps, never between the loads and step 0.
+one credit for each step beat and one for each batch header, the latter at the first load beat.
+It issues a step only with a credit, and starts a batch only with two, the header's and step
+0's, so that a batch never waits for a credit between its loads and step 0. The south strip
+returns a credit for every hit word that arrives empty and for every queue entry that leaves, and
+holds some back while a header waits (section 7). A burst of hits therefore stalls all partitions
+together, and no word or header finds the queue full. The sequencer inserts configuration beats
+only while no batch runs or between two steps, never between the loads and step 0, so a stall of
+the alert port can hold the batch test between two steps or before a batch, but never holds a
+configuration access back.
 
 
 6. Partition pipeline
@@ -525,8 +529,14 @@ that no transfer completes at or after the edge where the reset is asserted. Tha
 fifth flop of the synchronizer, cleared by the raw reset, feeds the same gates. It is set again at
 the edge after the internal reset has ended, so a pulse that is over before the internal reset
 reaches the port flops can't let their old values through. The partitions take ``core_reset``
-registered once more in the top and once at their pins. With ``test_mode`` at 1 the internal resets
-follow the raw ports, so scan controls them.
+registered once more in the top and once at their pins, so they are reset two cycles after the
+top and go on stepping until then. The top's stages that take words from the partitions, the hit
+link and the configuration reply chain, are therefore reset by the partitions' copies of the
+reset, one cycle after the top's own logic, rather than by ``core_reset``. They are held clear
+until the last hit word or reply that a partition gives before its own reset has passed, for
+every length of the reset pulse, the shortest included: a pulse that holds no clock edge gives
+two cycles of internal reset. With ``test_mode`` at 1 the internal resets follow the raw ports,
+so scan controls them.
 
 A core reset alone clears the core's pipelines, queues, flags, bitmaps and FIFO pointers and keeps
 the tables, while the AXI slave runs on. An AXI reset alone clears the AXI slave while the
@@ -871,3 +881,25 @@ whose length stays at 500 flops or fewer, and no scan port is added. The sign-of
 release 1.1 holds the layout to the outline, pins and pin order of the top after the kit update
 ECO, and its netlist equal to the patched RTL synthesized again.
 
+
+21. Release 1.2
+===============
+
+Release 1.2 mends two defects of release 1.1 in the top, with the partition, the ports and the
+register map unchanged. A batch starts only with two completion credits (section 5), so that
+mask and fragment accesses never wait on the alert port. The hit link and the configuration
+reply chain are reset by the partitions' copies of the core reset (section 12), so that a core
+reset pulse shorter than a clock cycle clears every batch that was running. The outcome at the
+ports is that given in the Hagenia-RCE interface, sections 5.4, 9.1 and 10, for every length of
+the core reset pulse and of an ``alert_ready`` stall. No register is added, and no stage of
+the latency budget of section 9 changes.
+
+Release 1.2 is a functional ECO of the release 1.1 top, in the same way as release 1.1 (section
+20.2). Its RTL and bench changes stand in two patches (``eco/release_1_2/rtl.patch`` and
+``eco/release_1_2/bench.patch``), which make applies to release 1.1's patched copy (``make
+release-1.2-sources``). The ECO stage moves the reset input of the eight return-stage registers'
+logic to the partitions' reset copies through one new buffer or inverter beside each copy, and
+replaces the gate that gave ``credit != 0`` by one that gives ``credit > 1`` while no batch is
+stepping and ``credit != 0`` while one is. The sign-off configuration of release 1.2 holds the
+layout to the outline, pins and pin order of the release 1.1 top, and every one of its cells in
+place but the replaced gate, and its netlist equal to the patched RTL synthesized again.
