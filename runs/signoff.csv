@@ -54,6 +54,27 @@ rce_top,setup_slack_ns,0.020856
 rce_top,synth_cells,23531
 rce_top,timed_endpoints,30142
 rce_top,wire_length_um,369130
+rce_top_1_2,batch_step_cycles,64
+rce_top_1_2,bench_batch_contexts,6
+rce_top_1_2,bench_batch_interval_cycles,70
+rce_top_1_2,bench_cycles,175680
+rce_top_1_2,bench_first_alert_latency_cycles,79
+rce_top_1_2,bench_partition_event_rate_pct,100
+rce_top_1_2,bench_random_event_rate_pct,84.74
+rce_top_1_2,bench_reuse_event_rate_pct,5.94
+rce_top_1_2,cell_area_um2,4873.45
+rce_top_1_2,core_area_um2,129041
+rce_top_1_2,die_area_um2,129911
+rce_top_1_2,excepted_endpoints,136
+rce_top_1_2,exceptions,12
+rce_top_1_2,hold_slack_ns,0.006969
+rce_top_1_2,max_delays_ns,2.727
+rce_top_1_2,period_ns,0.909
+rce_top_1_2,power_mw,249.155
+rce_top_1_2,setup_slack_ns,0.01654
+rce_top_1_2,synth_cells,23459
+rce_top_1_2,timed_endpoints,30146
+rce_top_1_2,wire_length_um,371426
 rce_top_eco,batch_step_cycles,64
 rce_top_eco,bench_batch_contexts,6
 rce_top_eco,bench_batch_interval_cycles,70
