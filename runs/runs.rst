@@ -160,3 +160,29 @@ Notes on the rows:
   record 120 on commit 95a4fba, whose whole run of it passed, and its run with ``--release`` on
   the same clone passed (31 checks, record included).
 
+
+4. Runs of release 1.2
+======================
+
+Each row is one run of the release 1.2 ECO stage on the release 1.1 top, in the units of the
+tables above, with sign-off's figures. Record 121 gives the run.
+
+===  =================================  ===============  ======  =======  ==============  ========  =====  ======
+Run  Change                             Stage reached    WNS     TNS      Hold WNS SS/FF  Overflow  DRC    Area
+===  =================================  ===============  ======  =======  ==============  ========  =====  ======
+g01  Reset copies and two credits       Final, sign-off  +16.5   0        +34.7/+7.0      ..        0      76.53%
+===  =================================  ===============  ======  =======  ==============  ========  =====  ======
+
+Notes on the rows:
+
+- g01 routed only the nets of its new cells, so global routing's overflow was not measured. Its
+  figures come from the whole sign-off run with ``--record`` of record 121. The stage's own
+  report on the scaled extraction gave +16.41 ps of setup at SS and +34.70 and +6.90 ps of hold
+  at SS and FF. Six earlier tries of the stage stopped before a database: one on the
+  synthesized structure of the credit test (the stage looked for the release 1.1 synthesis's
+  NAND3, where the routed top holds a NOR2 of a NAND2 and a NAND4), four on slew limits of the
+  hit link's new nets (first one new cell for both the hit link and the reply stage, then cells
+  for each group left at the copy's place, since the stage did not yet place new cells, twice,
+  then the copy driving 110 um to a trunk buffer placed in the channel between partitions 0 and
+  1), and one on a missing record of the start's scan chains. One complete try before g01
+  differed from it only in lacking the scan enable's report.
