@@ -182,10 +182,31 @@ table of sign-off runs (commit bf96a22), beside checks C and nothing else of siz
 It took 40 minutes, with the same setup and hold slack and power as run R.
 
 
-4. Open
+4. One call of make signoff
+===========================
+
+Call S ran ``make signoff`` on a clean clone of commit 846d9dd with an empty HOME and the
+defaults, from 10:34 to 13:33, and passed all 29 steps:
+
+.. code-block:: text
+
+   SIGNOFF PASS rce_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rce_partition_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rce_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rce_top_repeat: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rce_top_1_2: 31 passed; not applicable: antenna, rebuilt, faults
+   29 passed, 0 failed
+   real    179m0.188s
+
+The six final DEF files equal those of section 3 (0a9f6ff3, 2e012e91, 32e252c0, 598cc0a5,
+e1655e52, 8e93fd16). The frozen top's run and the kit update top's ran side by side, then the
+release 1.1 run behind the first and the release 1.2 run behind the second (12:24 to 13:32);
+memory in use peaked at 30.7 GB, sampled every 30 seconds.
+
+
+5. Open
 =======
 
-- ``make signoff`` with release 1.2's steps has not run as one call; R, C, E, EQ, H and P ran the
-  same targets one at a time.
 - The reply stages' part of the reset mend has no test that fails without it (README, section 2).
 - The layouts of releases 1.0 to 1.1 keep the scan enable's bound of 3 ``axi_clk`` cycles.
